@@ -1,0 +1,603 @@
+.. ============================================================================
+.. specification.rst
+.. Dillonet-FFE block specification
+.. ============================================================================
+
+==============================
+Dillonet-FFE Specification
+==============================
+
+1. Design
+=========
+
+Dillonet-FFE is the adaptive feed-forward equalizer of one PAM4 receive
+lane. In every core clock cycle it takes one row of 24 signed 6-bit samples
+(``smp_data``, 144 bits, qualified by ``smp_valid``) and returns one row of 24
+Gray-coded decisions with 6-bit soft values (``dec_data``, 192 bits, qualified
+by ``dec_valid``). It never stalls. The block is built for ASAP7 and closes at
+1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C) with OCV.
+
+Sixteen identical hardened tiles (``ffe_tile``) hold the taps. Each tile holds
+one group of ``TAPS_PER_TILE`` adjacent taps, written T below. The tiles form
+four clusters of four. The cursor cluster C0 reads live rows. The echo
+clusters C1, C2 and C3 read rows from the delay FIFOs FIFO1, FIFO2 and FIFO3,
+which are cascaded, so that C3 reaches about 5,000 symbols behind the cursor.
+The top level (``ffe_top``) holds the FIFOs and their nine SRAM macros, the
+cluster row launches, the slicer and error logic, the search controller that
+moves weak groups to new delays, and the AXI4-Lite register file.
+
+T is set at the first synthesis (section 12).
+
+2. Number formats
+=================
+
+All arithmetic is exact two's complement, and the reference model and the RTL
+agree bit for bit. The formats are given in the following table.
+
+=====================  ========================================================
+Quantity               Format
+=====================  ========================================================
+Sample                 6-bit two's complement, -32 to 31. Symbol 0 (earliest)
+                       of a row is in bits 5:0, symbol j in bits 6j+5:6j.
+Tap accumulator        16-bit two's complement.
+Coefficient            c = acc[15:9] + acc[8] (round half up), saturated to
+                       -64 to 63. Only acc[15:9] = 63 with acc[8] = 1 saturates.
+Product                c x sample, 13-bit two's complement, exact.
+Running sum            18-bit two's complement per symbol, exact for up to
+                       48 taps. Symbol j in bits 18j+17:18j (432 bits a row).
+Slicer input           s = running sum saturated to -32768 to 32767.
+Level register         A, 14-bit unsigned.
+Decision               level and Gray code by table 2.1.
+Error                  e = s - level, 17-bit. The error sign is 1 when e < 0.
+Soft value             (s >>> SOFT_SHIFT) saturated to -32 to 31, 6 bits.
+LMS step               acc <= sat16(acc - (u << MU)), with u given in 4.7.
+=====================  ========================================================
+
+The slicer decides each symbol as shown in table 2.1. A threshold value
+belongs to the level above it.
+
+.. table:: Table 2.1 Slicer decision
+
+   ===================  =======  =========
+   Slicer input s       Level    Gray code
+   ===================  =======  =========
+   s < -2A              -3A      00
+   -2A <= s < 0         -A       01
+   0 <= s < 2A          +A       11
+   s >= 2A              +3A      10
+   ===================  =======  =========
+
+Symbol j of ``dec_data`` is bits 8j+7:8j. The Gray code is in bits 8j+1:8j
+and the soft value in bits 8j+7:8j+2.
+
+3. Clocks and timing conventions
+================================
+
+``clk`` (889 ps) clocks the datapath, the FIFOs, the search controller and
+every core-side register. ``ctrl_clk`` (1,778 ps) is ``clk`` divided by two
+upstream and in phase with it, so every rising edge of ``ctrl_clk`` coincides
+with a rising edge of ``clk``. It clocks only the AXI4-Lite register file.
+Paths between the domains are timed as synchronous.
+
+Core clock edges are numbered n. A register "at n" holds the value loaded at
+edge n. Control clock edges coincide with even core edges, and control edge H
+is core edge 2H. Every timing rule below is exact, and the reference model
+follows it cycle by cycle.
+
+4. Tile
+=======
+
+4.1 Data order
+--------------
+
+A tile registers every input at its pins but ``sum_in_data``, ``scan_in``
+and ``scan_en``, keeps a window of five rows,
+selects 24 + T - 1 consecutive samples from it at offset ``cfg_offset``,
+multiplies them by the T coefficients, adds the products to the running sum
+from the previous tile, and registers the result on its output pins. In
+parallel, a sign history delays the sample signs until the error signs of
+the same row return from the slicer, and a sign-sign LMS update adjusts each
+tap. The stages are listed in the following table, for a row that reaches the
+tile's pin registers at edge n.
+
+.. table:: Table 4.1 Tile pipeline
+
+   =====  =======================  ============================================
+   Edge   Register                 Content
+   =====  =======================  ============================================
+   n      pin registers            ``row_*``, ``err_*``, ``cfg_*``, reset
+   n      window row 0             the row just registered (row 0 is the pin
+                                   register itself); rows 1 to 4 shift in every
+                                   cycle
+   n+1    rotator                  24 + T - 1 samples at the offset
+   n+2    sign history stage 1     rotator signs and rotator valid
+   n+2    product                  24 x T products
+   n+3    running sum              ``sum_in_data`` + products, on the pins
+   =====  =======================  ============================================
+
+4.2 Window and rotator
+----------------------
+
+The window holds rows w0 (the row pin register) to w4 (the oldest). It is
+clocked in every cycle, enabled or not. Its samples are numbered from the
+oldest, so W[24a + j] is sample j of row w(4-a), for a = 0 to 4. Each window
+row keeps its valid bit.
+
+At edge n+1 the rotator loads s[i] = W[o + i] for i = 0 to 22 + T, where o is
+the offset register at n. The rotator valid is loaded with the AND of the five
+window valid bits and the tile enable at n. The offset ranges from 0 to
+97 - T. The top never drives a larger offset, and the tile's output for one
+is not specified. The rotator data register is clock-gated by the tile enable.
+
+4.3 Coefficients and products
+-----------------------------
+
+The coefficient register of each tap loads the rounded and saturated
+coefficient of its accumulator in every cycle. At edge n+2 the product
+register loads p[j][t] = c[t] x s[j + T - 1 - t], for symbol j = 0 to 23 and
+tap t = 0 to T - 1, from the rotator and coefficient registers at n+1. Tap 0
+multiplies the newest of the T samples. The product register is clock-gated
+by the enable delayed by one cycle.
+
+4.4 Running sum
+---------------
+
+At edge n+3 ``sum_out_data`` loads ``sum_in_data`` plus the sum of the T
+products of each symbol, taken from the product register at n+2. Products are
+added only when the enable delayed by two cycles is high. A disabled tile
+therefore passes the sum on, and its contribution covers exactly the rotator
+outputs produced while its enable register was high. After ``cfg_enable``
+rises, the tile adds nothing until its rotator and product registers hold new
+rows.
+
+4.5 Tap delay
+-------------
+
+Tile p (its chain position, 0 to 15) with offset o gives tap t the delay
+
+    D = 24 (19 - p + Delta) - o - T + 1 + t
+
+symbols, measured against symbol j of the decision row (section 6.3). Delta
+is the cluster's row delay: 0 for C0, depth1 + 2 for C1, depth1 + depth2 + 4
+for C2 and depth1 + depth2 + depth3 + 6 for C3. Within a cluster, a tile one
+chain step later sees rows one step newer, so the four tiles cover a
+contiguous span of 4T taps at any alignment when the later tiles take the
+smaller delays. C0 alone covers delays 0 to 168.
+
+4.6 Sign history
+----------------
+
+The sign history is a shift register of 20 stages, each holding the 23 + T
+rotator sign bits and the rotator valid bit. Stage k at edge n holds the
+rotator signs of edge n - k. It is never clock-gated. The stage selected by
+``cfg_history_depth`` is paired with the error register. A depth of 0, or of
+21 and above, selects a stage that is never valid, so no update is made. For chain position p
+the error signs of a row arrive 20 - p cycles after that row's rotator output,
+so the top ties ``cfg_history_depth`` of tile p to 20 - p.
+
+4.7 Sign-sign LMS
+-----------------
+
+The error register (``err_sign``, ``err_valid`` at the pins) and the selected
+history stage form the agreement bits a[j][t], which are 1 when error sign j
+equals the sign bit of s[j + T - 1 - t]. The count is split over two
+registered stages: stage 1 holds four partial counts of six symbols each and
+stage 2 the total k[t], 0 to 24. The accumulator then takes
+
+    u = 2 k[t] - 24
+    acc[t] <= sat16(acc[t] - (u << MU))
+
+so that u is the sum over the 24 symbols of sign(e) x sign(x), with
+sign(v) = -1 for v < 0 and +1 otherwise. Stage 1 is loaded from the error and
+history at n, stage 2 at n+2 and the accumulator at n+3.
+
+The update at edge n+1 happens when, at n, stage 2 is valid, the tile's
+enable and adaptation registers are both high and no flush is in progress.
+Stage 1 is valid when the error valid and the selected history valid are both
+high, so an update needs both a valid decision row and a valid rotator output
+built from five valid rows.
+
+A flush in cycle n clears the valid bits of every history stage, of stage 1
+and of stage 2 at edge n+1, and blocks the update at edge n+1. A flush is any
+of the following at the pin registers in cycle n: a tap write (whatever its
+select), a tap clear, ``cfg_step`` high, an offset different from the
+previous cycle's, the enable rising, or adaptation rising. The previous
+offset, enable and adaptation registers reset to zero, so a non-zero offset
+in the first cycle after reset is also a flush. After a flush the first update therefore comes
+cfg_history_depth + 4 cycles later, and no error is paired with a sample sign
+from another delay or coefficient setting.
+
+4.8 Tap write and clear
+-----------------------
+
+With ``cfg_tap_write`` high at the pin register in cycle n, the accumulator
+selected by ``cfg_tap_select`` loads ``cfg_tap_data`` at edge n+1. With
+``cfg_tap_clear`` high, every accumulator of the tile loads zero. A write and
+a clear in one cycle clear every tap and then write the selected one, so the
+write wins on its own tap. A write or clear wins over the LMS update. A
+select of T or above writes nothing.
+
+4.9 Clock gates and reset
+-------------------------
+
+Four clock gates (``ffe_clock_gate``, test enable tied to ``scan_en``) stop the
+rotator data, the product register, the wide agreement-count registers and
+the accumulators. Their enables are listed below. The tile reset forces every
+gate open, so every gated register takes its reset value, and a tap write or
+clear opens the accumulator gate.
+
+==============================  ============================================
+Gated registers                 Gate enable
+==============================  ============================================
+rotator data                    enable, or reset
+product                         enable delayed by one cycle, or reset
+agreement counts (wide part)    adaptation, or reset
+accumulators                    adaptation, tap write, tap clear, or reset
+==============================  ============================================
+
+The window, the sign history, the valid bits, the coefficient registers and
+the running sum are never gated.
+
+``rst_n`` at the tile is synchronous. It is registered at the pins, and while
+that register holds the reset, every tile register loads zero at the next
+edge.
+
+5. Running-sum chain
+====================
+
+The sum passes through the sixteen tiles in one chain: C3 (positions 0 to 3),
+C2 (4 to 7), C1 (8 to 11) and C0 (12 to 15), then the slicer. The top ties
+``sum_in_data`` of tile 0 to zero and joins each ``sum_out_data`` to the next
+tile's ``sum_in_data`` by wire. Each tile adds one register. The cursor
+cluster is last, so its path to the slicer is short, and the echo clusters'
+extra chain latency is taken out of their delay.
+
+6. Top
+======
+
+6.1 Input stage and cursor launch
+---------------------------------
+
+At edge n the sample register loads ``smp_data`` and ``smp_valid``. The C0
+launch register loads the row at n+1 with its data forced to zero when the
+valid is low. A tile row register then loads it at n+2. A row is numbered by
+the edge n at which it enters the sample register.
+
+6.2 Delay FIFOs
+---------------
+
+Each FIFO is three ``fakeregfile_64x64`` macros behind ``ffe_fifo_ram``: 64
+words of 192 bits, of which bits 143:0 hold the row and bit 144 its valid. All
+three FIFOs are written in every cycle at one shared write pointer, which
+counts up at every edge from zero after reset. FIFO1 is written with the
+sample register, FIFO2 with FIFO1's read register and FIFO3 with FIFO2's read
+register.
+
+A read at edge m uses the address (write pointer - depth_k) of cycle m - 1,
+so it returns the word written at edge m - depth_k. The read data is
+registered beside the macros at m + 1, and the cluster launch register loads
+it at m + 2, zeroing the row when its valid is low. A read never meets a write
+on one address, because depth_k is 1 to 63.
+
+Rows are invalid until written since the last core reset. A fill count,
+cleared by reset, counts write edges up to 64. The read at edge m is valid
+only when the fill count at m - 1 is at least depth_k and the stored valid
+bit is set. Because all three FIFOs are written in every cycle, one fill count
+serves all three. FIFO2 and FIFO3 store the masked valid of the FIFO before.
+
+A cluster's launch register also zeroes its row, and marks it invalid, while
+the cluster is muted (6.5).
+
+With these stages the row delay of each cluster at its tile row registers,
+against C0, is as shown below.
+
+=========  ================================
+Cluster    Row delay Delta
+=========  ================================
+C0         0
+C1         depth1 + 2
+C2         depth1 + depth2 + 4
+C3         depth1 + depth2 + depth3 + 6
+=========  ================================
+
+6.3 Slicer and error logic
+--------------------------
+
+At edge S the slicer register loads, for each symbol, the saturated sum s of
+tile 15's ``sum_out_data``, its Gray code and its error sign, and the
+decision row valid. At S + 1 the output register loads ``dec_data`` (Gray
+code and soft value) and ``dec_valid``. The decision row valid is the sample
+valid of row S - 6, carried by a delay line in the top, so a row entering at
+edge n gives ``dec_valid`` at edge n + 7.
+
+The error signs and the decision row valid go to four error repeater
+registers, one at the foot of each cluster column (S + 1), and from there to
+the ``err_sign`` and ``err_valid`` pins of the cluster's four tiles, which
+register them at S + 2. Every path has exactly one repeater.
+
+6.4 Cluster delays and depth steps
+----------------------------------
+
+Software and the search controller set each echo cluster's total delay,
+DELAY1 to DELAY3, in rows (``DELAYk`` registers, reset to 1, 2 and 3). The
+FIFO depths are the differences depth_k = DELAY_k - DELAY_(k-1), with
+DELAY_0 = 0, so that changing one cluster's delay leaves the clusters behind
+it in place. Every depth must stay within 1 to 63.
+
+A change of DELAY_k by +n, taking effect at edge c, raises depth_k by n at
+edge c. FIFO k then reads n rows again, and those n rows reach FIFO k+1's
+read address at edge c + 3 + d', where d' is depth_(k+1) before the change.
+depth_(k+1) is therefore lowered by n at edge c + 2 + d', which skips exactly
+the repeated rows, so C(k+1) and C(k+2) see an unbroken row stream. Between
+the two edges a pairing is pending.
+
+A change of DELAY_k by -n, taking effect at edge c, lowers depth_k and raises
+depth_(k+1) by n at edge c. FIFO k then skips n rows, which the clusters
+behind it can never see, so clusters Ck to C3 are muted for 256 cycles
+(6.5). The longest disturbance, at C3 after a change of DELAY1, lasts
+(63 + 2) + (63 + 2) + 2 rows, plus five rows to refill a window, which is 137
+cycles.
+
+A change is refused, leaving every register as it was and setting
+``STATUS.REFUSED``, when a pairing is pending or when either depth it changes
+would leave 1 to 63.
+
+A cluster whose delay changed by +n holds its tiles' ``cfg_step`` high from
+edge c through cycle c + 8. Its window holds rows of the new delay only from
+cycle c + 8, so the flush (4.7) keeps rotator outputs of mixed rows out of the
+LMS update.
+
+6.5 Mute
+--------
+
+Each echo cluster has a mute counter. A decrease of DELAY_k, or a search
+restart, loads 256 into the counters of Ck to C3 at edge c. A counter counts
+down by one at every edge while it is above zero. The launch register at edge
+m + 1 presents an invalid zero row when its cluster's counter is above zero in
+cycle m. A muted cluster contributes nothing and does not adapt, since its
+rotator valid stays low until five valid rows fill its window again.
+
+6.6 Search controller
+---------------------
+
+The search controller moves weak groups (tiles) to new delays. It serves each
+cluster whose bit in ``SEARCH_ENABLE`` is set. The cursor cluster takes part
+only when software sets its bit, and it is never stepped.
+
+Each tile i has a slot register, 0 to 24/T - 1 (reset: i mod 4), which stands
+for the residue r = slot x T within its cluster's row. The search writes the
+tile's offset as
+
+    o = 97 - T - 24 g - slot x T
+
+with g = i mod 4, the tile's position in its cluster. All four groups of a
+cluster then cover the same row of delays, 24 (19 - p0 + Delta) - 96 to 23
+above that (p0 is the cluster's first chain position), at different residues,
+and every slot is reachable by every tile.
+
+In every cycle n the controller registers, for each tile, whether any of its
+coefficients (computed from ``tap_data``) has a magnitude of at least
+``SEARCH_THRESHOLD``. A tile is strong while that register is set, and weak
+otherwise. Its dwell counter counts the cycles for which it has been weak, up
+to ``SEARCH_DWELL``. The counter is held at zero while the tile is strong,
+while its cluster is not searched, and in the cycle after the tile is moved,
+cleared, stepped or written by software. A weak tile whose counter equals
+``SEARCH_DWELL`` has expired.
+
+In each cycle the controller takes at most one action, chosen in the order
+below. It takes none in a cycle in which the core performs a software write.
+
+1. Restart. C1, C2 and C3 are all searched, and each has every slot visited,
+   every tile weak and its step refused (depth_k = 63, or depth_(k+1) = 1 for
+   k below 3), with no pairing pending. All three delays return to 1, 2 and 3,
+   every echo tile returns to slot g with its offset rewritten and its taps
+   cleared, the visited slots are cleared, the echo clusters are muted (6.5)
+   and ``STATUS.RESTARTED`` is set.
+2. Step. The lowest echo cluster k that is searched and has every slot
+   visited, every tile weak, no pairing pending and its step not refused
+   raises DELAY_k by one (6.4). Its tiles' taps are cleared and its visited
+   slots are cleared. The slots stay as they are.
+3. Move. The lowest-numbered expired tile moves to the next slot, in
+   increasing order with wrap-around, that no other tile of its cluster holds.
+   The slot it leaves is marked visited for its cluster, its offset is
+   rewritten and its taps are cleared.
+
+A group that stays strong is never moved, while the weak groups of its
+cluster go on visiting every other slot, so two echoes in one residue class
+are both found. A cluster steps only when all four groups have been weak
+through every slot of the row. When the search has stepped every echo cluster
+to the end of its range and found nothing, the restart returns it to the
+minimum delays and starts again.
+
+Actions take effect at edge n + 1, at the same point as a software write
+(6.7), and clearing a visited set or a slot at that edge affects the choice
+in cycle n + 1. While ``SEARCH_ENABLE`` bit k is low, cluster k's visited
+slots are held clear.
+
+6.7 Configuration path
+----------------------
+
+The control-side registers (section 8 of the interface document) are read by
+the core as synchronous paths. Each tile's ``cfg_enable``, ``cfg_adapt`` and
+``cfg_mu`` pins are driven by a configuration register at the foot of its
+column, which loads the control register at every core edge. ``cfg_offset``
+is driven directly by the tile's offset register, and ``cfg_tap_write``,
+``cfg_tap_clear``, ``cfg_tap_select``, ``cfg_tap_data`` and ``cfg_step`` by
+registers at the column foot.
+
+A software write to a core-side register reaches the core as a request held
+for one control cycle. The core acts in the core cycle n in which the request
+is first seen (n is the even edge at which the request register loaded), so
+the register takes its new value at edge n + 1. For a tap write or clear the
+column-foot strobe register is set at n + 1 and the accumulator changes at
+n + 3.
+
+6.8 Latency
+-----------
+
+The cursor path is shown for the cursor tap in tile 12 (the first tile of C0),
+which is the longest case, against the limit of 14 cycles. Cycles are counted
+with the sample register as cycle 1.
+
+.. table:: Table 6.1 Cursor path latency
+
+   =========  =========================================  ================
+   Cycle      Register                                   Place
+   =========  =========================================  ================
+   1          sample register                            west region
+   2          C0 launch                                  C0 column foot
+   3          tile row (window row 0)                    tile 12
+   4          rotator                                    tile 12
+   5          product                                    tile 12
+   6 to 9     running sum, positions 12 to 15            tiles 12 to 15
+   10         slicer                                     east region
+   11         ``dec_data``                               east edge
+   12         cursor alignment, at most one row          tile 12 window
+   =========  =========================================  ================
+
+A tap of delay D (4.5) gives a port-to-port latency of 8 + floor((j + D) / 24)
+cycles for a sample in symbol j. In tile 12 D is at least 72, which gives 11
+or 12 cycles. With the cursor in tile 15 the latency is 8 or 9 cycles.
+
+The decision-to-update path is 5 cycles against the limit of 9: slicer
+register (0), error repeater at the column foot (1), tile error register (2),
+agreement count stages (3 and 4) and tap accumulator (5). The new coefficient
+is registered at 6.
+
+7. Resets
+=========
+
+7.1 Synchronizers
+-----------------
+
+Each reset has two synchronizers in its own domain, ``ffe_reset_sync``. The
+first passes the pin through two ordinary flip-flops, so that both assertion
+and release are synchronous, and drives every synchronously reset register.
+The second is asserted asynchronously and released through two flip-flops,
+and it only gates the handshake outputs (``dec_valid`` for ``rst_n``; 
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` for ``ctrl_rst_n``). A handshake output therefore falls as
+soon as its reset falls, and no flip-flop of the running logic sees a reset
+edge between clock edges.
+
+7.2 Core reset
+--------------
+
+``rst_n`` sampled low at edge n puts the whole core (top and tiles alike) in
+reset in cycles n + 3 onward: two synchronizer stages, the reset register at
+the column foot and the tile's reset register, matched by two registers for
+the top's own logic. Registers load their reset values at edge n + 4. When
+``rst_n`` is first sampled high at edge m, the core leaves reset after cycle
+m + 2.
+
+A core reset alone clears the datapath, the FIFO fill count and write
+pointer, the taps, the offsets, the delays, the mute counters, the pairing
+and the search state. Samples are dropped and ``dec_valid`` is low from the
+moment ``rst_n`` falls. The control-side registers keep their values. An
+AXI4-Lite access to a core-side register while the control side sees the core
+in reset is answered with SLVERR, and a read returns zero.
+
+7.3 Control reset
+-----------------
+
+``ctrl_rst_n`` sampled low at control edge H puts the register file in reset
+in control cycles H + 1 onward. A control reset alone returns every
+control-side register to its reset value, so every tile is disabled,
+adaptation and search are off, and the core runs on with its taps, offsets
+and delays. The AXI4-Lite port accepts nothing while the reset is low.
+
+A write is performed two control edges after its handshake (section 9 of the
+interface document). A handshake needs ``ctrl_rst_n`` high at its edge, and a
+write whose handshake edge was not seen by the master, because the reset had
+already gated the ready outputs, is discarded by the synchronized reset
+before it is performed.
+
+7.4 Minimum lengths
+-------------------
+
+Each reset must be held low for the length in the following table. Each
+figure covers the two synchronizer stages, the reset pipeline, one edge at
+which every register loads its reset value, and, for the core reset, one
+control edge at which the control side sees the core in reset.
+
+=============  ===========================  ==================================
+Reset          Minimum low time             Cleared by it
+=============  ===========================  ==================================
+``rst_n``      8 ``clk`` cycles             synchronizer (2), reset pipeline
+                                            (2), reset edge (1), control-side
+                                            view (2, one control cycle), and
+                                            one cycle of margin
+``ctrl_rst_n``  4 ``ctrl_clk`` cycles       synchronizer (2), reset edge (1),
+                                            the write pipeline (included),
+                                            and one cycle of margin
+=============  ===========================  ==================================
+
+8. Scan
+=======
+
+Every flip-flop but the reset synchronizers is a scan flip-flop. A tile has
+four chains (``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``). The top joins
+chain c of the four tiles of cluster k into top chain 4k + c (ports
+``scan_in[15:0]``, ``scan_out[15:0]``) and adds one chain of its own in each
+domain, chain 16 for ``clk`` and chain 17 for ``ctrl_clk``. Shift runs at
+200 MHz on both clocks. In the RTL the scan outputs are tied low and the
+chains are stitched after placement.
+
+9. Floorplan
+============
+
+9.1 Tile
+--------
+
+The tile is a 2:1 rectangle at 58% starting utilization, routed on M1 to M6
+with its power pins on M6. The running sum enters on the south long edge and
+leaves on the north long edge, and the bits of symbol j sit at the x position
+of slice j on both edges. The cluster row, the error signs, the
+configuration, the tap readback, scan, clock and reset are on the west short
+edge.
+
+The 24 sample slices are vertical strips of equal pitch (core width / 24).
+The slice-placement stage places the window registers and the running-sum
+registers of symbol j in slice j before global placement. The rotator, the
+LMS and the configuration logic span the slices.
+
+9.2 Top
+-------
+
+The top is a 3:1 rectangle. From west to east it holds the west region
+(sample register, C0 launch toward its column), four cluster columns C3, C2,
+C1 and C0, and the east region (slicer, error logic and the ``dec_data``
+register). Each column is four tiles stacked with plain channels of at most
+12 um between them, and the same channels separate the columns. Tiles of the
+downward columns (C2, C0) are mirrored about the x axis. The south band under
+the columns holds each cluster's FIFO, read and launch registers, error
+repeater and configuration registers at the foot of its column. The north
+band holds the AXI4-Lite register file and the search controller. Signals
+route up to M7, and power is on M8 and M9.
+
+The sum snakes up C3, across the north band, down C2, across the south band,
+up C1, across the north band, down C0 and into the east region.
+
+10. Power
+=========
+
+The static IR drop limit of 3% per rail is split as 1% inside a tile and 2%
+in the top, since the drops of the two levels add. Each SRAM macro is taken
+at 3 mW. The Vt mix is LVT first (flip-flops and clock buffers) and SLVT
+where timing needs it, at most 32% of cells.
+
+11. Clock insertion budget
+==========================
+
+Insertion delay is at most 595 ps from either clock pin to any flip-flop. It
+is split as at most 270 ps inside a tile and at most 280 ps in the top's tree
+to a tile's clock pin, with 45 ps kept for derates and for the difference
+between a tile's abstract and its routed layout. The top's own flip-flops and
+SRAMs are balanced to the tiles' flip-flops, within 100 ps of skew over the
+whole core, and the ``ctrl_clk`` tree is balanced to the ``clk`` tree.
+
+12. Size
+========
+
+The cell counts of the first synthesis, which set T, are recorded in the run
+record of that synthesis.
