@@ -1,0 +1,235 @@
+// ============================================================================
+// ffe_search.v
+// Search controller for weak tap groups
+// ============================================================================
+
+module ffe_search (
+    clk,
+    rst_n,
+    tap_data,
+    search_enable,
+    search_threshold,
+    search_dwell,
+    software_write,
+    software_touch,
+    depth_1,
+    depth_2,
+    depth_3,
+    pairing,
+    move,
+    move_tile,
+    move_offset,
+    step,
+    restart
+);
+
+`include "ffe_params.vh"
+
+    localparam TAP_BITS  = 16 * TAPS_PER_TILE;
+    localparam SLOTS     = 24 / TAPS_PER_TILE;
+    localparam SLOT_BITS = (SLOTS > 16) ? 5 : (SLOTS > 8) ? 4 : 3;
+
+    localparam [SLOT_BITS:0] SLOT_COUNT = SLOTS[SLOT_BITS:0];
+
+    input                        clk;
+    input                        rst_n;
+    // Only the coefficient bits of each accumulator are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    input      [16*TAP_BITS-1:0] tap_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    input      [3:0]             search_enable;
+    input      [5:0]             search_threshold;
+    input      [15:0]            search_dwell;
+    input                        software_write;
+    input      [15:0]            software_touch;
+    input      [5:0]             depth_1;
+    input      [5:0]             depth_2;
+    input      [5:0]             depth_3;
+    input                        pairing;
+    output                       move;
+    output reg [3:0]             move_tile;
+    output     [6:0]             move_offset;
+    output     [3:1]             step;
+    output                       restart;
+
+    reg  [15:0]             strong_tile;
+    reg  [255:0]            dwell;
+    reg  [16*SLOT_BITS-1:0] slot;
+    reg  [3*SLOTS-1:0]      visited;
+
+    wire [15:0]             expired;
+    wire [111:0]            next_offset;
+
+    // ------------------------------------------------------------------------
+    // Action choice
+    // ------------------------------------------------------------------------
+
+    wire [3:1] full;
+    wire [3:1] all_weak;
+    wire [3:1] refused;
+    wire [3:1] ready;
+    wire [3:1] can_step;
+
+    assign refused[1] = (depth_1 == 6'd63) || (depth_2 == 6'd1);
+    assign refused[2] = (depth_2 == 6'd63) || (depth_3 == 6'd1);
+    assign refused[3] = (depth_3 == 6'd63);
+
+    genvar k;
+    generate
+        for (k = 1; k <= 3; k = k + 1) begin : g_condition
+            assign full[k]     = &visited[SLOTS*(k-1) +: SLOTS];
+            assign all_weak[k] = ~|strong_tile[4*(3-k) +: 4];
+            assign ready[k]    = search_enable[k] && full[k] && all_weak[k] && !pairing;
+            assign can_step[k] = ready[k] && !refused[k];
+        end
+    endgenerate
+
+    // A restart needs every step refused, so it never meets a step
+    wire restart_ready = (&ready) && (&refused);
+
+    assign restart = !software_write && restart_ready;
+    assign step[1] = !software_write && can_step[1];
+    assign step[2] = !software_write && !can_step[1] && can_step[2];
+    assign step[3] = !software_write && !can_step[1] && !can_step[2] && can_step[3];
+    assign move    = !software_write && !restart_ready && !(|can_step) && (|expired);
+
+    // Lowest-numbered expired tile
+    integer n;
+
+    always @(*) begin
+        move_tile = 4'd0;
+        for (n = 15; n >= 0; n = n - 1) begin
+            if (expired[n]) begin
+                move_tile = n[3:0];
+            end
+        end
+    end
+
+    wire [SLOT_BITS-1:0] move_from    = slot[SLOT_BITS*move_tile +: SLOT_BITS];
+    wire [SLOTS-1:0]     move_mark    = {{(SLOTS-1){1'b0}}, 1'b1} << move_from;
+    wire [1:0]           move_cluster = 2'd3 - move_tile[3:2];
+
+    assign move_offset = next_offset[7*move_tile +: 7];
+
+    // ------------------------------------------------------------------------
+    // Visited slots per echo cluster
+    // ------------------------------------------------------------------------
+
+    generate
+        for (k = 1; k <= 3; k = k + 1) begin : g_visited
+            localparam [1:0] INDEX = k;
+
+            always @(posedge clk) begin
+                if (!rst_n || !search_enable[k] || restart || step[k]) begin
+                    visited[SLOTS*(k-1) +: SLOTS] <= {SLOTS{1'b0}};
+                end else if (move && (move_cluster == INDEX)) begin
+                    visited[SLOTS*(k-1) +: SLOTS] <= visited[SLOTS*(k-1) +: SLOTS] | move_mark;
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Per tile strength, dwell and slot
+    // ------------------------------------------------------------------------
+
+    genvar i;
+    genvar t;
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : g_tile
+            localparam [3:0]           TILE      = i;
+            localparam                 CLUSTER   = 3 - i / 4;
+            localparam                 FIRST     = 4 * (i / 4);
+            localparam [SLOT_BITS-1:0] HOME_SLOT = {{(SLOT_BITS-2){1'b0}}, TILE[1:0]};
+            localparam [6:0]           ROW_START = 97 - TAPS_PER_TILE - 24 * (i % 4);
+            localparam [6:0]           SLOT_STEP = TAPS_PER_TILE;
+
+            wire [TAPS_PER_TILE-1:0] tap_strong;
+            wire [15:0]              dwell_here = dwell[16*i +: 16];
+            wire [SLOT_BITS-1:0]     slot_here  = slot[SLOT_BITS*i +: SLOT_BITS];
+            wire                     enabled    = search_enable[CLUSTER];
+            wire                     moved      = move && (move_tile == TILE);
+            wire                     reset_slot;
+            wire                     touched;
+
+            // Rounded coefficient against the threshold. Saturation is left
+            // out because it only takes +64 to 63, and both pass every threshold.
+            for (t = 0; t < TAPS_PER_TILE; t = t + 1) begin : g_tap
+                wire [7:0] upper     = tap_data[TAP_BITS*i + 16*t + 8 +: 8];
+                wire [7:0] rounded   = {upper[7], upper[7:1]} + {7'd0, upper[0]};
+                wire [7:0] magnitude = rounded[7] ? -rounded : rounded;
+
+                assign tap_strong[t] = magnitude >= {2'd0, search_threshold};
+            end
+
+            if (i < 12) begin : g_echo
+                assign reset_slot = restart;
+                assign touched    = software_touch[i] || moved || step[CLUSTER] || restart;
+            end else begin : g_cursor
+                assign reset_slot = 1'b0;
+                assign touched    = software_touch[i] || moved;
+            end
+
+            assign expired[i] = enabled && !strong_tile[i] && (dwell_here == search_dwell);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    strong_tile[i] <= 1'b0;
+                end else begin
+                    strong_tile[i] <= |tap_strong;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n || strong_tile[i] || !enabled || touched) begin
+                    dwell[16*i +: 16] <= 16'd0;
+                end else if (dwell_here < search_dwell) begin
+                    dwell[16*i +: 16] <= dwell_here + 16'd1;
+                end else begin
+                    dwell[16*i +: 16] <= search_dwell;
+                end
+            end
+
+            // Next slot that no other tile of the cluster holds. Three tiles
+            // hold at most three slots, so four candidates are enough.
+            reg [SLOT_BITS-1:0] free_slot;
+            reg [SLOT_BITS:0]   candidate;
+            reg                 found;
+            reg                 held;
+            integer             ahead;
+            integer             other;
+
+            always @(*) begin
+                free_slot = slot_here;
+                found     = 1'b0;
+                for (ahead = 1; ahead <= 4; ahead = ahead + 1) begin
+                    candidate = {1'b0, slot_here} + ahead[SLOT_BITS:0];
+                    if (candidate >= SLOT_COUNT) begin
+                        candidate = candidate - SLOT_COUNT;
+                    end
+                    held = 1'b0;
+                    for (other = FIRST; other < FIRST + 4; other = other + 1) begin
+                        if ((other != i) && (slot[SLOT_BITS*other +: SLOT_BITS] == candidate[SLOT_BITS-1:0])) begin
+                            held = 1'b1;
+                        end
+                    end
+                    if (!found && !held) begin
+                        free_slot = candidate[SLOT_BITS-1:0];
+                        found     = 1'b1;
+                    end
+                end
+            end
+
+            assign next_offset[7*i +: 7] = ROW_START - SLOT_STEP * {{(7-SLOT_BITS){1'b0}}, free_slot};
+
+            always @(posedge clk) begin
+                if (!rst_n || reset_slot) begin
+                    slot[SLOT_BITS*i +: SLOT_BITS] <= HOME_SLOT;
+                end else if (moved) begin
+                    slot[SLOT_BITS*i +: SLOT_BITS] <= free_slot;
+                end
+            end
+        end
+    endgenerate
+
+endmodule

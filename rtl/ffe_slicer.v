@@ -1,0 +1,112 @@
+// ============================================================================
+// ffe_slicer.v
+// PAM4 slicer, error signs and decision output
+// ============================================================================
+
+module ffe_slicer (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         gate_rst_n,
+    input  wire         sample_valid,
+    input  wire [431:0] sum_data,
+    input  wire [13:0]  level,
+    input  wire [3:0]   soft_shift,
+    output reg  [23:0]  err_sign,
+    output reg          err_valid,
+    output reg  [191:0] dec_data,
+    output wire         dec_valid
+);
+
+    reg  [4:0]   valid_delay;
+    reg  [383:0] slicer_sum;
+    reg  [47:0]  slicer_gray;
+    reg          output_valid;
+
+    wire [383:0] next_sum;
+    wire [47:0]  next_gray;
+    wire [23:0]  next_sign;
+    wire [191:0] next_decision;
+
+    // ------------------------------------------------------------------------
+    // Thresholds
+    // ------------------------------------------------------------------------
+
+    wire signed [17:0] level_once   = {4'd0, level};
+    wire signed [17:0] level_twice  = {3'd0, level, 1'b0};
+    wire signed [17:0] level_thrice = level_once + level_twice;
+
+    // ------------------------------------------------------------------------
+    // Decision per symbol
+    // ------------------------------------------------------------------------
+
+    genvar j;
+    generate
+        for (j = 0; j < 24; j = j + 1) begin : g_symbol
+            wire signed [17:0] sum      = sum_data[18*j +: 18];
+            wire               in_range = (sum[17:15] == 3'b000) || (sum[17:15] == 3'b111);
+            wire signed [15:0] slice    = in_range ? sum[15:0] : {sum[17], {15{~sum[17]}}};
+            wire signed [17:0] wide     = {{2{slice[15]}}, slice};
+
+            wire below_low  = wide < -level_twice;
+            wire below_high = wide < level_twice;
+            wire negative   = slice[15];
+
+            wire signed [17:0] decided = below_low  ? -level_thrice :
+                                         negative   ? -level_once   :
+                                         below_high ?  level_once   :
+                                                       level_thrice;
+
+            assign next_sum[16*j +: 16] = slice;
+            assign next_gray[2*j +: 2]  = {~negative, ~below_low & below_high};
+            assign next_sign[j]         = wide < decided;
+
+            // Soft value from the slicer register
+            wire signed [15:0] held       = slicer_sum[16*j +: 16];
+            wire signed [15:0] shifted    = held >>> soft_shift;
+            wire               fits       = (shifted[15:5] == 11'd0) || (shifted[15:5] == 11'h7ff);
+            wire        [5:0]  soft_value = fits ? shifted[5:0] : {shifted[15], {5{~shifted[15]}}};
+
+            assign next_decision[8*j +: 8] = {soft_value, slicer_gray[2*j +: 2]};
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Registers
+    // ------------------------------------------------------------------------
+
+    // Row valid, from the sample register to the slicer
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid_delay <= 5'd0;
+        end else begin
+            valid_delay <= {valid_delay[3:0], sample_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slicer_sum  <= 384'd0;
+            slicer_gray <= 48'd0;
+            err_sign    <= 24'd0;
+            err_valid   <= 1'b0;
+        end else begin
+            slicer_sum  <= next_sum;
+            slicer_gray <= next_gray;
+            err_sign    <= next_sign;
+            err_valid   <= valid_delay[4];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dec_data     <= 192'd0;
+            output_valid <= 1'b0;
+        end else begin
+            dec_data     <= next_decision;
+            output_valid <= err_valid;
+        end
+    end
+
+    assign dec_valid = output_valid & gate_rst_n;
+
+endmodule
