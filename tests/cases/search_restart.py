@@ -1,0 +1,91 @@
+# ============================================================================
+# search_restart.py
+# Echoes held in one residue class, and the search restart
+# ============================================================================
+
+from harness import (ADAPT_ENABLE, CURSOR_DELAY, MU, RESTARTED, ROW, SEARCH_DWELL,
+                     SEARCH_ENABLE, STATUS, TAP_CLEAR, TILE_ENABLE, cluster_tiles,
+                     equalizer_targets, lane_channel, muted_bit)
+
+SEED = 81
+
+END_DELAYS = (63, 126, 188)
+
+
+def holder(bench, cluster, delay):
+    for tile in cluster_tiles(cluster):
+        for t in range(bench.T):
+            if bench.tap_delay(tile, t) == delay and abs(bench.coefficient(tile, t)) >= 4:
+                return tile
+    return None
+
+
+def scenario(bench):
+    T = bench.T
+    bench.power_on()
+
+    # Two echoes in C1's row and a third in C2's, in the residue class of the first
+    base = {k: ROW * (19 - 4 * (3 - k) + bench.row_delay(k)) - 96 for k in (1, 2)}
+    echoes = {
+        (1, "start"): base[1] + T + 1,
+        (1, "moved"): base[1] + 7 * T + 1,
+        (2, "start"): base[2] + T + 1,
+    }
+    bench.expect(echoes[(1, "start")] % ROW == echoes[(2, "start")] % ROW, "residue classes differ")
+    channel = lane_channel(SEED, {delay - CURSOR_DELAY: 1 for delay in echoes.values()})
+    targets = equalizer_targets(channel)
+    bench.traffic(channel)
+
+    bench.load_cursor(targets)
+    bench.write(MU, 3)
+    bench.write(SEARCH_DWELL, 96)
+    bench.write(TILE_ENABLE, 0xFF0 | 1 << 12)
+    bench.write(ADAPT_ENABLE, 0xFF0 | 1 << 12)
+    bench.write(SEARCH_ENABLE, 0b0110)
+
+    def all_held():
+        return all(holder(bench, key[0], delay) is not None for key, delay in echoes.items())
+
+    bench.run_until(all_held, 2500, "all three echoes held")
+    holders = {key: holder(bench, key[0], delay) for key, delay in echoes.items()}
+    slots = {tile: bench.model.slot(tile) for tile in holders.values()}
+    bench.expect(len(slots) == 3, f"echoes shared a group {holders}")
+    for _ in range(300):
+        bench.step()
+        for tile, slot in slots.items():
+            bench.expect(bench.model.slot(tile) == slot, f"tile {tile} left an echo")
+    bench.expect(bench.model.delay(1) == 1 and bench.model.delay(2) == 2, "a holding cluster stepped")
+
+    # Quiet search near the end of every range
+    bench.write(SEARCH_ENABLE, 0)
+    bench.write(ADAPT_ENABLE, 1 << 12)
+    bench.write(TAP_CLEAR, 0x0FFF)
+    bench.set_delays(END_DELAYS)
+
+    # Moves go to the lowest-numbered expired tile, so the dwell is kept above
+    # the twelve echo tiles. A shorter dwell lets C3 and C2 starve C1.
+    bench.write(SEARCH_DWELL, 16)
+    bench.write(TILE_ENABLE, 0xFFFF)
+    bench.write(SEARCH_ENABLE, 0b1110)
+
+    # C3 steps once to the end of its range, then the search restarts
+    bench.run_until(lambda: bench.model.delay(3) == END_DELAYS[2] + 1, 600, "last C3 step")
+    bench.expect(bench.model.delay(1) == END_DELAYS[0] and bench.model.delay(2) == END_DELAYS[1],
+                 "C1 or C2 stepped past its range")
+    bench.run_until(lambda: bench.status() & RESTARTED, 600, "search restart")
+    bench.expect([bench.model.delay(k) for k in (1, 2, 3)] == [1, 2, 3], "delays after restart")
+    bench.expect(all(bench.model.slot(tile) == tile % 4 for tile in range(12)), "slots after restart")
+    bench.expect(all(bench.model.offset(tile) == bench.model.slot_offset(tile, tile % 4)
+                     for tile in range(12)), "offsets after restart")
+    bench.expect(all(bench.model.tap(tile, t) == 0 for tile in range(12) for t in range(T)),
+                 "taps after restart")
+    muted = muted_bit(1) | muted_bit(2) | muted_bit(3)
+    bench.expect(bench.status() & muted == muted, "echo clusters not muted by the restart")
+
+    # Software sees and clears the restart
+    bench.write(SEARCH_ENABLE, 0)
+    status = bench.read(STATUS)
+    bench.expect(status & RESTARTED, f"STATUS 0x{status:x} without RESTARTED")
+    bench.write(STATUS, RESTARTED)
+    bench.expect(not bench.read(STATUS) & RESTARTED, "RESTARTED not cleared")
+    bench.run(20)

@@ -1,0 +1,56 @@
+# ============================================================================
+# verify.mk
+# Reference model, testbench and the project's own checks
+# ============================================================================
+
+PYTHON      ?= python3
+VERILATOR   ?= verilator
+BENCH_RUNS  := workload access_rules contiguous control_reset core_reset delay_steps \
+               mid_traffic reset_read reset_write search_residue search_restart valid_gap
+KIT_SEQ     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_FILES   := $(sort $(wildcard rtl/*.v))
+
+.PHONY: model-test vectors bench reset-check update-latency verify
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -t .
+
+vectors: build/vectors/.stamp
+
+build/vectors/.stamp: $(wildcard model/*.py) $(wildcard tests/cases/*.py) tests/generate_vectors.py rtl/ffe_params.vh
+	$(PYTHON) tests/generate_vectors.py --jobs 6
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Testbench in Verilator, outside sign-off
+# ----------------------------------------------------------------------------
+
+build/bench/obj/Vffe_tb: tb/ffe_tb.sv tb/fakeregfile_64x64.v $(RTL_FILES) rtl/ffe_params.vh
+	mkdir -p build/bench
+	$(VERILATOR) --binary --timing -j $(NUM_CORES) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+		-Irtl --top-module ffe_tb -Mdir build/bench/obj \
+		tb/ffe_tb.sv $(RTL_FILES) tb/fakeregfile_64x64.v $(KIT_SEQ) > build/bench/build.log 2>&1
+
+bench: build/bench/obj/Vffe_tb vectors
+	@fail=0; for run in $(BENCH_RUNS); do \
+		build/bench/obj/Vffe_tb +test=$$run +period_ns=0.889 +verilator+quiet > build/bench/$$run.log 2>&1; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" build/bench/$$run.log | tail -n 1); \
+		printf '%-16s %s\n' $$run "$$verdict"; \
+		[ "$$verdict" = "BENCH PASS" ] || fail=1; \
+	done; exit $$fail
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+reset-check:
+	scripts/reset_check.sh
+
+update-latency:
+	scripts/update_latency.sh
+
+verify: model-test bench reset-check update-latency
