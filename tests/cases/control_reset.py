@@ -9,6 +9,8 @@ from harness import (ADAPT_ENABLE, CURSOR_DELAY, DELAY, LEVEL, MU, OFFSET, OKAY,
 
 SEED = 31
 
+HANDSHAKES = ("s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid")
+
 CONTROL_RESET_VALUES = {
     TILE_ENABLE: 0, ADAPT_ENABLE: 0, MU: 4, LEVEL: 256, SOFT_SHIFT: 4,
     SEARCH_ENABLE: 0, SEARCH_THRESHOLD: 4, SEARCH_DWELL: 1024,
@@ -71,6 +73,30 @@ def scenario(bench):
             transfer = bench.post_read(STATUS, at=bench.line + lag)
         bench.wait(transfer)
         bench.expect(transfer.resp == OKAY, "access after control reset refused")
+
+    # Reset falling on a write and a read whose responses wait on their readies.
+    # The two-line pulse is shorter than the minimum: the pin is high again
+    # before the register file enters reset, so the responses are still held
+    # there and only the second gate flop keeps them off the ports.
+    for length in (8, 2):
+        bench.run(6)
+        start = bench.next_start()
+        write = bench.post_write(MU, 5, at=start, ready_delay=16, expect=None)
+        read = bench.post_read(LEVEL, at=start, ready_delay=16, expect=None)
+        waiting = ("s_axi_bvalid", "s_axi_rvalid")
+        bench.run_until(lambda: all(bench.outputs[-1][name] for name in waiting), 40,
+                        "both responses waiting")
+        first = bench.line
+        bench.ctrl_reset(length)
+        if length < 8:
+            bench.expect(not bench.model.in_ctrl_reset(),
+                         "register file in reset before the pin rose")
+        bench.wait(write, read)
+        bench.run(8)
+        for line in range(first, bench.line):
+            high = [name for name in HANDSHAKES if bench.outputs[line][name]]
+            bench.expect(not high,
+                         f"{', '.join(high)} high at line {line}, {line - first} after the fall")
 
     bench.write(TILE_ENABLE, 0xFFFF)
     bench.run(60)

@@ -94,3 +94,21 @@ def scenario(bench):
     bench.read(TILE_ENABLE, expect_data=0)
     bench.read(DELAY(1), expect_data=1)
     bench.run(40)
+
+    # Core reset falling with valid rows in every stage. The two-line pulse is
+    # shorter than the minimum: the pin is high again before the core enters
+    # reset, so the output register still loads valid rows and only the
+    # second gate flop keeps dec_valid low until two edges after the rise.
+    for length in (8, 2):
+        bench.traffic(channel)
+        bench.run(20)
+        first = bench.line
+        bench.expect(bench.outputs[first - 1]["dec_valid"], "no valid rows before the reset")
+        bench.core_reset(length)
+        if length < 8:
+            bench.expect(not bench.model.in_core_reset(), "core in reset before the pin rose")
+        bench.run(4)
+        for line in range(first, first + length + 2):
+            bench.expect(not bench.outputs[line]["dec_valid"],
+                         f"dec_valid high at line {line}, {line - first} after the fall")
+    bench.run(40)

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import re
+from copy import deepcopy
 from pathlib import Path
 
 import numpy as np
@@ -243,6 +244,11 @@ class Transfer:
     @property
     def accepted(self):
         return self.handshake_edge is not None
+
+    @property
+    def request_cycle(self):
+        """Core cycle in which a core-side write is acted on, 2(H + 2)."""
+        return self.handshake_edge + 4
 
 
 class AxiMaster:
@@ -492,6 +498,18 @@ class Bench:
         self.expect(condition(), f"{what} not reached within {limit} lines")
         return self.line
 
+    def fork(self):
+        """A copy that runs ahead of this bench and leaves its vectors alone."""
+        names = ("in_words", "out_words", "outputs", "row_fed", "watchers")
+        history = {name: getattr(self, name) for name in names}
+        for name in names:
+            setattr(self, name, [])
+        try:
+            return deepcopy(self)
+        finally:
+            for name, value in history.items():
+                setattr(self, name, value)
+
     def watch(self, function):
         self.watchers.append(function)
         return function
@@ -558,6 +576,16 @@ class Bench:
 
     def write(self, addr, data, strb=0xF, **policy):
         return self.wait(self.post_write(addr, data, strb, **policy))
+
+    def write_start(self, addr, data, cycle):
+        """First start line from which a write reaches the core in the given cycle or later."""
+        for start in range(self.line, cycle):
+            trial = self.fork()
+            transfer = trial.post_write(addr, data, at=start)
+            trial.run_until(lambda: transfer.accepted, 80, "write handshake")
+            if transfer.request_cycle >= cycle:
+                return start, transfer.request_cycle
+        self.expect(False, f"no write reaches cycle {cycle}")
 
     def read(self, addr, expect_data=None, **policy):
         transfer = self.wait(self.post_read(addr, **policy))

@@ -1,12 +1,38 @@
 # ============================================================================
 # search_residue.py
-# Search finds an echo that no start slot covers
+# Search of residues, the C1 step and held C0 slots
 # ============================================================================
 
-from harness import (ADAPT_ENABLE, CURSOR_DELAY, MU, ROW, SEARCH_DWELL, SEARCH_ENABLE,
-                     TILE_ENABLE, cluster_tiles, equalizer_targets, lane_channel)
+from harness import (ADAPT_ENABLE, CURSOR_DELAY, DELAY, MU, OFFSET, ROW, SEARCH_DWELL,
+                     SEARCH_ENABLE, TAP, TAP_CLEAR, TILE_ENABLE, accumulator, cluster_tiles,
+                     equalizer_targets, lane_channel)
 
 SEED = 71
+
+WRITTEN_TILE = 9
+STRONG       = accumulator(16)
+
+
+def tile_bits(tiles):
+    return sum(1 << tile for tile in tiles)
+
+
+def c0_moves(bench, weak, strong, moves):
+    """Lets the weak C0 tiles make the given moves, with the other tiles held strong."""
+    for tile in strong:
+        bench.write(TAP(tile, 0), STRONG)
+    bench.write(TAP_CLEAR, tile_bits(weak))
+    slots = {tile: bench.model.slot(tile) for tile in cluster_tiles(0)}
+    others = {tile: slot for tile, slot in slots.items() if tile not in weak}
+    bench.write(SEARCH_ENABLE, 1 << 0)
+    for tile, slot in moves:
+        bench.run_until(lambda: bench.model.slot(tile) != slots[tile], 120, f"move of tile {tile}")
+        bench.expect(bench.model.slot(tile) == slot,
+                     f"tile {tile} moved to slot {bench.model.slot(tile)}, expected {slot}")
+        slots[tile] = slot
+    bench.write(SEARCH_ENABLE, 0)
+    bench.expect(all(bench.model.slot(tile) == slot for tile, slot in others.items()),
+                 "a strong C0 tile moved")
 
 
 def scenario(bench):
@@ -60,3 +86,66 @@ def scenario(bench):
 
     bench.write(SEARCH_ENABLE, 0)
     bench.run(20)
+
+    # C1 searched with no echo and room to step
+    bench.write(ADAPT_ENABLE, 1 << 12)
+    bench.write(TAP_CLEAR, tile_bits(tiles))
+    bench.set_delays((1, 4, 6))
+
+    # A software write reaches the core only in even cycles, so the dwell is
+    # chosen to make C1 ready to step in one. The step is decided two lines
+    # before DELAY1 shows it.
+    for dwell in range(16, 24):
+        trial = bench.fork()
+        trial.write(SEARCH_DWELL, dwell)
+        trial.write(SEARCH_ENABLE, 1 << 1)
+        stepped = trial.run_until(lambda: trial.model.delay(1) == 2, 800, "C1 step")
+        if stepped % 2 == 0:
+            break
+    bench.expect(stepped % 2 == 0, "C1 is never ready to step in an even cycle")
+    bench.write(SEARCH_DWELL, dwell)
+    bench.write(SEARCH_ENABLE, 1 << 1)
+    ready = stepped - 2
+
+    # Tap write in the ready cycle. It is performed and the step follows one
+    # cycle later, so the step's clear removes the written tap.
+    start, landing = bench.write_start(TAP(WRITTEN_TILE, 0), STRONG, ready)
+    bench.expect(landing == ready, "no write reaches the ready cycle")
+    write = bench.post_write(TAP(WRITTEN_TILE, 0), STRONG, at=start)
+    held_off = bench.run_until(lambda: bench.model.delay(1) == 2, 800, "C1 step")
+    bench.expect(held_off == stepped + 1,
+                 f"C1 stepped at line {held_off}, and at {stepped} without the write")
+    bench.wait(write)
+    bench.expect(write.request_cycle == ready, "write missed the ready cycle")
+    bench.write(SEARCH_ENABLE, 0)
+    bench.expect(bench.model.tap(WRITTEN_TILE, 0) == 0, "written tap survived the step")
+    bench.read(TAP(WRITTEN_TILE, 0), expect_data=0)
+    bench.read(DELAY(1), expect_data=2)
+    bench.run(40)
+
+    # Cursor moved to tile 15, and the rest of C0 weak and out of the sum
+    cluster = cluster_tiles(0)
+    bench.expect([bench.model.slot(tile) for tile in cluster] == [0, 1, 2, 3], "C0 slots moved")
+    bench.write(TAP_CLEAR, tile_bits(cluster))
+    cursor_tap = min(1, T - 1)
+    offset = bench.offset_for(15, cursor_tap, CURSOR_DELAY)
+    bench.load_taps(15, offset, {t: targets[bench.tap_delay(15, t, offset)] for t in range(T)
+                                 if bench.tap_delay(15, t, offset) in targets})
+    bench.write(TILE_ENABLE, 1 << 15)
+    bench.write(ADAPT_ENABLE, 1 << 15)
+    bench.write(SEARCH_DWELL, 32)
+
+    # Slots 3, 4 and 5 held by tiles 15, 13 and 12, so tile 14 skips three
+    c0_moves(bench, [13], [12, 14], [(13, 4)])
+    c0_moves(bench, [12], [13], [(12, 1), (12, 5)])
+    bench.expect([bench.model.slot(tile) for tile in (15, 13, 12)] == [3, 4, 5],
+                 "slots after tile 14 not held")
+    c0_moves(bench, [14], [12], [(14, 6)])
+    for tile in (12, 13, 14):
+        bench.read(OFFSET(tile), expect_data=bench.model.slot_offset(tile, bench.model.slot(tile)))
+    bench.read(OFFSET(15), expect_data=offset)
+
+    # Tile 14 in the sum at its new delay
+    bench.write(TAP(14, 0), accumulator(-6))
+    bench.write(TILE_ENABLE, 3 << 14)
+    bench.run(60)

@@ -3,13 +3,14 @@
 # Echoes held in one residue class, and the search restart
 # ============================================================================
 
-from harness import (ADAPT_ENABLE, CURSOR_DELAY, MU, RESTARTED, ROW, SEARCH_DWELL,
-                     SEARCH_ENABLE, STATUS, TAP_CLEAR, TILE_ENABLE, cluster_tiles,
-                     equalizer_targets, lane_channel, muted_bit)
+from harness import (ADAPT_ENABLE, CURSOR_DELAY, MU, OFFSET, RESTARTED, ROW, SEARCH_DWELL,
+                     SEARCH_ENABLE, STATUS, TAP, TAP_CLEAR, TILE_ENABLE, accumulator,
+                     cluster_tiles, equalizer_targets, lane_channel, muted_bit)
 
 SEED = 81
 
 END_DELAYS = (63, 126, 188)
+END_DWELL  = 16
 
 
 def holder(bench, cluster, delay):
@@ -18,6 +19,10 @@ def holder(bench, cluster, delay):
             if bench.tap_delay(tile, t) == delay and abs(bench.coefficient(tile, t)) >= 4:
                 return tile
     return None
+
+
+def moved_any(bench):
+    return any(bench.model.slot(tile) != tile % 4 for tile in range(12))
 
 
 def scenario(bench):
@@ -64,7 +69,7 @@ def scenario(bench):
 
     # Moves go to the lowest-numbered expired tile, so the dwell is kept above
     # the twelve echo tiles. A shorter dwell lets C3 and C2 starve C1.
-    bench.write(SEARCH_DWELL, 16)
+    bench.write(SEARCH_DWELL, END_DWELL)
     bench.write(TILE_ENABLE, 0xFFFF)
     bench.write(SEARCH_ENABLE, 0b1110)
 
@@ -82,10 +87,61 @@ def scenario(bench):
     muted = muted_bit(1) | muted_bit(2) | muted_bit(3)
     bench.expect(bench.status() & muted == muted, "echo clusters not muted by the restart")
 
+    # The restart clears every echo tile's dwell, so the first move comes a
+    # full dwell later
+    restarted = bench.line
+    trial = bench.fork()
+    moved = trial.run_until(lambda: moved_any(trial), 200, "move after the restart")
+    bench.expect(moved == restarted + END_DWELL + 1,
+                 f"first move {moved - restarted} lines after the restart")
+
+    # Search stopped in the cycle in which the first tiles expire. The search
+    # sees a new SEARCH_ENABLE from the cycle in which a core-side write of
+    # the same handshake would be acted on.
+    latest = None
+    for start in range(restarted, moved):
+        trial = bench.fork()
+        trial.wait(trial.post_write(SEARCH_ENABLE, 0, at=start))
+        trial.run(4)
+        if moved_any(trial):
+            break
+        latest = start
+    bench.expect(latest is not None, "no stop ahead of the first move")
+    stop = bench.write(SEARCH_ENABLE, 0, at=latest)
+    bench.expect(stop.request_cycle == moved - 2, "stop is not in the cycle of the first expiry")
+    bench.run(4)
+    bench.expect(not moved_any(bench), "an echo tile moved before its dwell")
+    for tile in range(12):
+        bench.read(OFFSET(tile), expect_data=bench.model.slot_offset(tile, tile % 4))
+
     # Software sees and clears the restart
-    bench.write(SEARCH_ENABLE, 0)
     status = bench.read(STATUS)
     bench.expect(status & RESTARTED, f"STATUS 0x{status:x} without RESTARTED")
     bench.write(STATUS, RESTARTED)
     bench.expect(not bench.read(STATUS) & RESTARTED, "RESTARTED not cleared")
     bench.run(20)
+
+    # C3 alone, with an OFFSET0 write landing a few cycles before tile 0 expires
+    home = bench.model.slot_offset(0, 0)
+    bench.write(SEARCH_ENABLE, 1 << 3)
+    trial = bench.fork()
+    expiry = trial.run_until(lambda: trial.model.slot(0) != 0, 100, "tile 0 move") - 2
+    start, landing = bench.write_start(OFFSET(0), home, expiry - 8)
+    bench.expect(landing <= expiry - 4, "OFFSET0 write lands too late")
+
+    # Tiles 1 to 3 move on time, and tile 0 takes the slot that tile 1 left a
+    # full dwell after the write. Its counter clears at the next edge, and a
+    # move shows two lines after the cycle that makes it.
+    write = bench.post_write(OFFSET(0), home, at=start)
+    moved = bench.run_until(lambda: bench.model.slot(0) != 0, 100, "tile 0 move")
+    bench.expect(moved == landing + 1 + END_DWELL + 2,
+                 f"tile 0 moved {moved - landing} lines after the write")
+    bench.expect([bench.model.slot(tile) for tile in range(4)] == [1, 4, 5, 6], "C3 slots")
+    bench.wait(write)
+    bench.write(SEARCH_ENABLE, 0)
+    for tile in range(4):
+        bench.read(OFFSET(tile), expect_data=bench.model.slot_offset(tile, bench.model.slot(tile)))
+
+    # Tile 0 in the sum at its new delay
+    bench.write(TAP(0, 0), accumulator(-5))
+    bench.run(60)
