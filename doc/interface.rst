@@ -107,7 +107,8 @@ registered at the pins, and every output is driven directly by a register.
 3. Register map
 ===============
 
-The register file is 32 bits wide, word aligned, on a 12-bit address. The
+The register file is 32 bits wide, word aligned, on a 12-bit address.
+Address bits 1:0 are ignored, so an unaligned access acts on its word. The
 registers are listed in the following table. Control-side registers live in
 the ``ctrl_clk`` domain and are reset by ``ctrl_rst_n``. Core-side registers
 live in the ``clk`` domain, are reset by ``rst_n`` and are reached through
@@ -167,7 +168,8 @@ register, when a write has any ``s_axi_wstrb`` bit low, or when it reaches a
 core-side register while the control side sees the core in reset. A read
 answered with SLVERR returns zero. Every other access is answered OKAY.
 
-A core-side write that is answered OKAY is still refused by the core, with
+A write of DELAYk with its current value changes nothing and is not
+refused. A core-side write that is answered OKAY is still refused by the core, with
 ``STATUS.REFUSED`` set and no register changed, in these cases: an OFFSETi
 value above 97 - T, a DELAYk change while a pairing is pending, and a DELAYk
 value that would take a depth outside 1 to 63 (specification 6.4).
@@ -233,7 +235,12 @@ cycle 2H. ``s_axi_rvalid`` falls at the first edge at which ``s_axi_rready``
 is high.
 
 The control side sees the core in reset through a register loaded at every
-control edge from the core reset. A write's SLVERR decision for a core-side
+control edge from the core reset as it stood in core cycle 2H - 1. The
+control reset does not clear that register.
+
+A channel is idle when no ready, pipeline stage or response is pending. No
+ready is raised from a cycle in reset, so valids first sampled at the last
+reset edge M are taken at M + 3. A write's SLVERR decision for a core-side
 register uses that register at H + 1, and a read's at H.
 
 7. Resets seen at the ports

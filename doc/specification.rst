@@ -26,7 +26,7 @@ The top level (``ffe_top``) holds the FIFOs and their nine SRAM macros, the
 cluster row launches, the slicer and error logic, the search controller that
 moves weak groups to new delays, and the AXI4-Lite register file.
 
-T is set at the first synthesis (section 12).
+T is set at the first synthesis to 1 (section 12).
 
 2. Number formats
 =================
@@ -66,6 +66,10 @@ belongs to the level above it.
    0 <= s < 2A          +A       11
    s >= 2A              +3A      10
    ===================  =======  =========
+
+The slicer register at S uses LEVEL as it stood in cycle S - 1, and the
+output register at S + 1 uses SOFT_SHIFT as it stood in cycle S. Both are
+read straight from the control registers.
 
 Symbol j of ``dec_data`` is bits 8j+7:8j. The Gray code is in bits 8j+1:8j
 and the soft value in bits 8j+7:8j+2.
@@ -379,13 +383,18 @@ In every cycle n the controller registers, for each tile, whether any of its
 coefficients (computed from ``tap_data``) has a magnitude of at least
 ``SEARCH_THRESHOLD``. A tile is strong while that register is set, and weak
 otherwise. Its dwell counter counts the cycles for which it has been weak, up
-to ``SEARCH_DWELL``. The counter is held at zero while the tile is strong,
-while its cluster is not searched, and in the cycle after the tile is moved,
-cleared, stepped or written by software. A weak tile whose counter equals
+to ``SEARCH_DWELL``, by loading min(count + 1, SEARCH_DWELL) at every edge. The counter loads zero at edge n + 1 when, in cycle n, the tile is strong,
+its cluster is not searched, or the tile is moved, has its taps cleared (by a
+move, a step, a restart or TAP_CLEAR), takes a TAPi_t write, or takes an
+accepted OFFSETi write. A refused OFFSETi write and a DELAYk change do not
+restart it. A weak tile whose counter equals
 ``SEARCH_DWELL`` has expired.
 
 In each cycle the controller takes at most one action, chosen in the order
-below. It takes none in a cycle in which the core performs a software write.
+below. It takes none in a cycle in which the core acts on a software request
+(any core-side write, refused or not). Strength is judged on the rounded
+coefficient before saturation, which gives the same result for every
+threshold. The cursor cluster has no visited set.
 
 1. Restart. C1, C2 and C3 are all searched, and each has every slot visited,
    every tile weak and its step refused (depth_k = 63, or depth_(k+1) = 1 for
@@ -423,7 +432,9 @@ the core as synchronous paths. Each tile's ``cfg_enable``, ``cfg_adapt`` and
 column, which loads the control register at every core edge. ``cfg_offset``
 is driven directly by the tile's offset register, and ``cfg_tap_write``,
 ``cfg_tap_clear``, ``cfg_tap_select``, ``cfg_tap_data`` and ``cfg_step`` by
-registers at the column foot.
+registers at the column foot. ``cfg_tap_select`` and ``cfg_tap_data`` load
+only when a tap write to that cluster is performed, and hold otherwise. Every
+column-foot register resets to zero.
 
 A software write to a core-side register reaches the core as a request held
 for one control cycle. The core acts in the core cycle n in which the request
@@ -515,7 +526,9 @@ before it is performed.
 7.4 Minimum lengths
 -------------------
 
-Each reset must be held low for the length in the following table. Each
+Each reset must be held low for at least the length in the following table.
+A shorter pulse is outside the specification. The block then follows the
+cycle rules of 7.1 to 7.3, so it may leave part of the logic unreset. Each
 figure covers the two synchronizer stages, the reset pipeline, one edge at
 which every register loads its reset value, and, for the core reset, one
 control edge at which the control side sees the core in reset.
@@ -599,5 +612,19 @@ whole core, and the ``ctrl_clk`` tree is balanced to the ``clk`` tree.
 12. Size
 ========
 
-The cell counts of the first synthesis, which set T, are recorded in the run
-record of that synthesis.
+The first synthesis gave the tile cell counts below for each allowed T
+(run record "first synthesis"). T is set to 1, the size nearest 27,000
+placed cells per tile, since placement adds 8 to 24% to the synthesized
+count.
+
+=====  =================  ===================
+T      Synthesized cells  Cell area (um2)
+=====  =================  ===================
+1      22,440             2,677
+2      31,642             3,777
+3      41,696             4,974
+=====  =================  ===================
+
+With T = 1 the block holds 16 taps, the rotator selects 24 samples at an
+offset of 0 to 96, the sign history holds 24 signs, and the search has 24
+slots in each cluster row.

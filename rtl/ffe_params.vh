@@ -3,4 +3,4 @@
 // Tap group size shared by tile and top
 // ============================================================================
 
-localparam TAPS_PER_TILE = 3;
+localparam TAPS_PER_TILE = 1;

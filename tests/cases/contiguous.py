@@ -30,12 +30,12 @@ def scenario(bench):
     targets = equalizer_targets(channel)
     bench.traffic(channel)
 
-    bench.load_cursor(targets)
+    cursor = bench.load_cursor(targets)
     for tile, offset in offsets.items():
         bench.write(OFFSET(tile), offset)
     bench.write(MU, 3)
-    bench.write(TILE_ENABLE, 0x000F | 1 << 12)
-    bench.write(ADAPT_ENABLE, 0x000F | 1 << 12)
+    bench.write(TILE_ENABLE, 0x000F | cursor)
+    bench.write(ADAPT_ENABLE, 0x000F | cursor)
     bench.run(900)
 
     for tile, delay in groups.items():

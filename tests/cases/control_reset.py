@@ -3,7 +3,7 @@
 # Control reset alone in mid-traffic
 # ============================================================================
 
-from harness import (ADAPT_ENABLE, CURSOR_DELAY, DELAY, LEVEL, MU, OFFSET, OKAY,
+from harness import (ADAPT_ENABLE, CURSOR_DELAY, CURSOR_TILE, DELAY, LEVEL, MU, OFFSET, OKAY,
                      SEARCH_DWELL, SEARCH_ENABLE, SEARCH_THRESHOLD, SOFT_SHIFT, STATUS,
                      TAP, TILE_ENABLE, equalizer_targets, lane_channel)
 
@@ -25,7 +25,7 @@ def scenario(bench):
 
     # Lane running with every control register away from reset
     bench.set_delays((4, 9, 15))
-    bench.load_cursor(targets)
+    cursor = bench.load_cursor(targets)
     bench.load_echo(8, 0, CURSOR_DELAY + 300, targets[CURSOR_DELAY + 300])
     bench.write(MU, 3)
     bench.write(SOFT_SHIFT, 5)
@@ -45,10 +45,10 @@ def scenario(bench):
         bench.expect(bench.outputs[line]["dec_valid"], f"core stopped at line {line}")
 
     # Access in the first control cycle after the reset ends
-    enable = bench.post_write(TILE_ENABLE, 0x1000)
-    tap = bench.post_read(TAP(12, 1))
+    enable = bench.post_write(TILE_ENABLE, cursor)
+    tap = bench.post_read(TAP(CURSOR_TILE, bench.cursor_tap))
     bench.wait(enable, tap)
-    bench.expect(tap.rdata & 0xFFFF == bench.model.tap(12, 1) & 0xFFFF,
+    bench.expect(tap.rdata & 0xFFFF == bench.model.tap(CURSOR_TILE, bench.cursor_tap) & 0xFFFF,
                  "cursor tap lost in control reset")
     bench.expect([bench.model.offset(i) for i in range(16)] == offsets, "offsets lost")
     bench.expect([bench.model.delay(k) for k in (1, 2, 3)] == delays, "delays lost")

@@ -3,8 +3,8 @@
 # Core reset alone in mid-traffic, with full FIFOs
 # ============================================================================
 
-from harness import (ADAPT_ENABLE, CURSOR_DELAY, DELAY, ID, MU, OFFSET, OKAY, SLVERR, TAP,
-                     TILE_ENABLE, accumulator, equalizer_targets, lane_channel,
+from harness import (ADAPT_ENABLE, CURSOR_DELAY, CURSOR_TILE, DELAY, ID, MU, OFFSET, OKAY,
+                     SLVERR, TAP, TILE_ENABLE, accumulator, equalizer_targets, lane_channel,
                      unpack_decisions)
 
 SEED = 21
@@ -39,7 +39,7 @@ def scenario(bench):
     bench.quiet()
     released = bench.line
     dec_valid_dropped(bench, first, released)
-    bench.expect(bench.model.delay(3) == 3 and bench.model.tap(12, 1) == 0,
+    bench.expect(bench.model.delay(3) == 3 and bench.model.tap(CURSOR_TILE, bench.cursor_tap) == 0,
                  "core reset left delays or taps")
     bench.expect(bench.model.offset(0) == bench.model.slot_offset(0, 0), "offset not reset")
 

@@ -192,6 +192,7 @@ class Channel:
 CURSOR_TILE  = 12
 CURSOR_DELAY = 74
 CURSOR_GAIN  = 5
+C0_REACH     = 168
 
 
 def lane_channel(seed, echoes=None, noise=1, cursor=CURSOR_GAIN, pre=1, post=-1):
@@ -377,6 +378,7 @@ class Bench:
     def __init__(self, name, taps_per_tile, seed=1):
         self.name = name
         self.T = taps_per_tile
+        self.cursor_tap = min(1, taps_per_tile - 1)
         self.model = FfeModel(taps_per_tile=taps_per_tile)
         self.rng = np.random.default_rng(seed)
         self.master = AxiMaster(np.random.default_rng(seed + 1))
@@ -578,11 +580,15 @@ class Bench:
         return self.wait(self.post_write(addr, data, strb, **policy))
 
     def write_start(self, addr, data, cycle):
-        """First start line from which a write reaches the core in the given cycle or later."""
-        for start in range(self.line, cycle):
+        """First start line from which a write reaches the core in the given cycle or later.
+
+        A write reaches the core about ten lines after its start, so starts more
+        than 64 lines ahead of the cycle are not tried.
+        """
+        for start in range(max(self.line, cycle - 64), cycle):
             trial = self.fork()
             transfer = trial.post_write(addr, data, at=start)
-            trial.run_until(lambda: transfer.accepted, 80, "write handshake")
+            trial.run_until(lambda: transfer.accepted, start - self.line + 80, "write handshake")
             if transfer.request_cycle >= cycle:
                 return start, transfer.request_cycle
         self.expect(False, f"no write reaches cycle {cycle}")
@@ -638,15 +644,27 @@ class Bench:
             self.write(TAP(tile, t), accumulator(value))
 
     def load_cursor(self, targets):
-        """Cursor group in tile 12, with every target that falls on its taps."""
-        cursor_tap = min(1, self.T - 1)
-        offset = self.offset_for(CURSOR_TILE, cursor_tap, CURSOR_DELAY)
-        coefficients = {}
-        for t in range(self.T):
-            delay = self.tap_delay(CURSOR_TILE, t, offset)
-            if delay in targets:
-                coefficients[t] = targets[delay]
-        self.load_taps(CURSOR_TILE, offset, coefficients)
+        """Cursor group in tile 12, and the other C0 targets on tiles 13 to 15.
+
+        Returns the TILE_ENABLE bits of the C0 tiles loaded.
+        """
+        offset = self.offset_for(CURSOR_TILE, self.cursor_tap, CURSOR_DELAY)
+        remaining = {delay: value for delay, value in targets.items() if delay <= C0_REACH}
+        tiles = 0
+        for tile in cluster_tiles(0):
+            if tile != CURSOR_TILE:
+                if not remaining:
+                    break
+                offset = self.offset_for(tile, 0, min(remaining))
+            coefficients = {}
+            for t in range(self.T):
+                delay = self.tap_delay(tile, t, offset)
+                if delay in remaining:
+                    coefficients[t] = remaining.pop(delay)
+            self.load_taps(tile, offset, coefficients)
+            tiles |= 1 << tile
+        self.expect(not remaining, f"C0 taps left over at delays {sorted(remaining)}")
+        return tiles
 
     def load_echo(self, tile, t, delay, coefficient):
         self.load_taps(tile, self.offset_for(tile, t, delay), {t: coefficient})

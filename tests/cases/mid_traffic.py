@@ -4,7 +4,7 @@
 # ============================================================================
 
 from harness import (ADAPT_ENABLE, CURSOR_DELAY, CURSOR_TILE, LEVEL, MU, OFFSET, SOFT_SHIFT,
-                     TAP, TAP_CLEAR, TILE_ENABLE, accumulator, equalizer_targets,
+                     TAP, TAP_CLEAR, TILE_ENABLE, accumulator, cluster_tiles, equalizer_targets,
                      lane_channel)
 
 SEED = 101
@@ -32,9 +32,11 @@ def scenario(bench):
     echo = CURSOR_DELAY + ECHO_LAG
     bench.traffic(channel)
 
-    bench.load_cursor(targets)
-    bench.load_echo(TILE, 0, echo, targets[echo])
-    enabled = 0x0F00 | 1 << CURSOR_TILE
+    # Tap moved_tap starts one symbol late, and the offset step below puts it on the echo
+    moved_tap = min(1, T - 1)
+    cursor = bench.load_cursor(targets)
+    bench.load_taps(TILE, bench.offset_for(TILE, moved_tap, echo) - 1, {0: targets[echo]})
+    enabled = 0x0F00 | cursor
     bench.write(TILE_ENABLE, enabled)
     bench.write(ADAPT_ENABLE, enabled)
     bench.run(200)
@@ -53,7 +55,7 @@ def scenario(bench):
     bench.write(ADAPT_ENABLE, enabled)
     bench.run(100)
 
-    # Offset moved by one, so the echo passes to the next tap after a flush
+    # Offset moved by one, so the echo falls on the moved tap after a flush
     offset = bench.model.offset(TILE)
     write = bench.post_write(OFFSET(TILE), offset + 1)
     bench.run_until(lambda: bench.model.offset(TILE) != offset, 60, "offset change")
@@ -62,14 +64,15 @@ def scenario(bench):
     bench.wait(write)
     bench.write(OFFSET(TILE), offset + 1)
     bench.run(500)
-    moved = bench.coefficient(TILE, 1)
-    bench.expect(bench.tap_delay(TILE, 1) == echo and moved * targets[echo] > 0 and abs(moved) >= 4,
-                 f"echo not taken up by tap 1 ({moved})")
+    moved = bench.coefficient(TILE, moved_tap)
+    bench.expect(bench.tap_delay(TILE, moved_tap) == echo and moved * targets[echo] > 0
+                 and abs(moved) >= 4, f"echo not taken up by tap {moved_tap} ({moved})")
 
     # A stale tile enabled in mid-traffic
+    stale = min(tile for tile in cluster_tiles(0) if not enabled >> tile & 1)
     bench.write(TAP(10, 0), accumulator(20))
-    bench.write(TILE_ENABLE, enabled | 1 << 13)
-    bench.write(ADAPT_ENABLE, enabled | 1 << 13)
+    bench.write(TILE_ENABLE, enabled | 1 << stale)
+    bench.write(ADAPT_ENABLE, enabled | 1 << stale)
     bench.run(60)
 
     # Step, level and soft value scaling
@@ -81,8 +84,8 @@ def scenario(bench):
 
     # Tap write and clear while adapting
     value = accumulator(30)
-    write = bench.post_write(TAP(CURSOR_TILE, min(1, T - 1)), value)
-    bench.run_until(lambda: bench.model.tap(CURSOR_TILE, min(1, T - 1)) & 0xFFFF == value,
+    write = bench.post_write(TAP(CURSOR_TILE, bench.cursor_tap), value)
+    bench.run_until(lambda: bench.model.tap(CURSOR_TILE, bench.cursor_tap) & 0xFFFF == value,
                     40, "tap write over an update")
     bench.wait(write)
     clear = bench.post_write(TAP_CLEAR, 1 << TILE)

@@ -19,12 +19,12 @@ def scenario(bench):
     for kind in ("core", "control"):
         for lag in range(SPAN):
             value = accumulator(-(lag + 3))
-            bench.write(TAP(TILE, 1), value)
+            bench.write(TAP(TILE, bench.T - 1), value)
             bench.write(LEVEL, 300 + lag)
 
             # Core-side read with its data held for two control cycles
             start = bench.next_start()
-            read = bench.post_read(TAP(TILE, 1), at=start, ready_delay=2, expect=None)
+            read = bench.post_read(TAP(TILE, bench.T - 1), at=start, ready_delay=2, expect=None)
             bench.run(start + lag - bench.line)
             if kind == "core":
                 bench.core_reset(8)

@@ -4,17 +4,35 @@
 # ============================================================================
 
 from harness import (ADAPT_ENABLE, CURSOR_DELAY, DELAY, MU, OFFSET, ROW, SEARCH_DWELL,
-                     SEARCH_ENABLE, TAP, TAP_CLEAR, TILE_ENABLE, accumulator, cluster_tiles,
-                     equalizer_targets, lane_channel)
+                     SEARCH_ENABLE, SEARCH_THRESHOLD, STATUS, TAP, TAP_CLEAR, TILE_ENABLE,
+                     accumulator, cluster_tiles, equalizer_targets, lane_channel)
 
 SEED = 71
 
 WRITTEN_TILE = 9
 STRONG       = accumulator(16)
+STEP_DWELL   = 16
 
 
 def tile_bits(tiles):
     return sum(1 << tile for tile in tiles)
+
+
+def c1_slots(bench):
+    return [bench.model.slot(tile) for tile in cluster_tiles(1)]
+
+
+def c1_step(trial):
+    return trial.run_until(lambda: trial.model.delay(1) == 2, 800, "C1 step")
+
+
+def c1_even_move(trial):
+    """First line at which a C1 slot changes, two lines after an even cycle."""
+    while True:
+        slots = c1_slots(trial)
+        moved = trial.run_until(lambda: c1_slots(trial) != slots, 200, "C1 move")
+        if moved % 2 == 0:
+            return moved
 
 
 def c0_moves(bench, weak, strong, moves):
@@ -51,11 +69,15 @@ def scenario(bench):
     bench.expect(all(slot * T + T <= residue for slot in start.values()),
                  "a start slot already covers the echo")
 
-    bench.load_cursor(targets)
+    cursor = bench.load_cursor(targets)
     bench.write(MU, 3)
     bench.write(SEARCH_DWELL, 96)
-    bench.write(TILE_ENABLE, 0xF00 | 1 << 12)
-    bench.write(ADAPT_ENABLE, 0xF00 | 1 << 12)
+
+    # The groups beside the echo pick up small taps from the pre- and
+    # post-cursor taps. The threshold is kept above them, so that they move on.
+    bench.write(SEARCH_THRESHOLD, 6)
+    bench.write(TILE_ENABLE, 0xF00 | cursor)
+    bench.write(ADAPT_ENABLE, 0xF00 | cursor)
     bench.write(SEARCH_ENABLE, 1 << 1)
 
     # Search until one group holds the echo
@@ -92,19 +114,21 @@ def scenario(bench):
     bench.write(TAP_CLEAR, tile_bits(tiles))
     bench.set_delays((1, 4, 6))
 
-    # A software write reaches the core only in even cycles, so the dwell is
-    # chosen to make C1 ready to step in one. The step is decided two lines
-    # before DELAY1 shows it.
-    for dwell in range(16, 24):
-        trial = bench.fork()
-        trial.write(SEARCH_DWELL, dwell)
-        trial.write(SEARCH_ENABLE, 1 << 1)
-        stepped = trial.run_until(lambda: trial.model.delay(1) == 2, 800, "C1 step")
-        if stepped % 2 == 0:
-            break
-    bench.expect(stepped % 2 == 0, "C1 is never ready to step in an even cycle")
-    bench.write(SEARCH_DWELL, dwell)
+    bench.write(SEARCH_DWELL, STEP_DWELL)
     bench.write(SEARCH_ENABLE, 1 << 1)
+    stepped = c1_step(bench.fork())
+
+    # A software write reaches the core only in even cycles, so C1 must be
+    # ready to step in one. Otherwise a STATUS write holds off one C1 move by
+    # a cycle, which shifts the rest of the sweep. A slot or delay change
+    # shows two lines after the cycle that makes it.
+    if stepped % 2:
+        move = c1_even_move(bench.fork()) - 2
+        start, landing = bench.write_start(STATUS, 0, move)
+        bench.expect(landing == move, "no write reaches the move cycle")
+        bench.wait(bench.post_write(STATUS, 0, at=start))
+        stepped = c1_step(bench.fork())
+        bench.expect(stepped % 2 == 0, "C1 is never ready to step in an even cycle")
     ready = stepped - 2
 
     # Tap write in the ready cycle. It is performed and the step follows one

@@ -41,11 +41,11 @@ def scenario(bench):
     targets = equalizer_targets(channel)
     bench.traffic(channel)
 
-    bench.load_cursor(targets)
+    cursor = bench.load_cursor(targets)
     bench.write(MU, 3)
     bench.write(SEARCH_DWELL, 96)
-    bench.write(TILE_ENABLE, 0xFF0 | 1 << 12)
-    bench.write(ADAPT_ENABLE, 0xFF0 | 1 << 12)
+    bench.write(TILE_ENABLE, 0xFF0 | cursor)
+    bench.write(ADAPT_ENABLE, 0xFF0 | cursor)
     bench.write(SEARCH_ENABLE, 0b0110)
 
     def all_held():

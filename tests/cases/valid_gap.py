@@ -5,8 +5,8 @@
 
 import numpy as np
 
-from harness import (ADAPT_ENABLE, CURSOR_DELAY, CURSOR_TILE, TILE_ENABLE, equalizer_targets,
-                     lane_channel)
+from harness import (ADAPT_ENABLE, CURSOR_DELAY, CURSOR_TILE, TILE_ENABLE, cluster_tiles,
+                     equalizer_targets, lane_channel)
 
 SEED = 111
 
@@ -16,7 +16,8 @@ GAP = 200
 
 
 def watched(bench):
-    return [bench.model.tap(ECHO_TILE, 0)] + [bench.model.tap(CURSOR_TILE, t) for t in range(bench.T)]
+    tiles = [ECHO_TILE] + cluster_tiles(0)
+    return [bench.model.tap(tile, t) for tile in tiles for t in range(bench.T)]
 
 
 def scenario(bench):
@@ -58,5 +59,5 @@ def scenario(bench):
     bench.run(100)
     now = bench.coefficient(ECHO_TILE, 0)
     bench.expect(abs(now - strong) <= 3, f"echo tap ran from {strong} to {now}")
-    cursor = bench.coefficient(CURSOR_TILE, min(1, bench.T - 1))
+    cursor = bench.coefficient(CURSOR_TILE, bench.cursor_tap)
     bench.expect(abs(cursor - targets[CURSOR_DELAY]) <= 8, f"cursor tap ran to {cursor}")
