@@ -145,3 +145,19 @@ def scenario(bench):
     # Tile 0 in the sum at its new delay
     bench.write(TAP(0, 0), accumulator(-5))
     bench.run(60)
+
+    # Every tile strong with every cluster searched: no tile may move, so each
+    # tile's own strength register is seen to hold it
+    bench.write(ADAPT_ENABLE, 0)
+    for tile in range(16):
+        bench.write(TAP(tile, 0), accumulator(6 if tile % 2 else -6))
+    held = {tile: bench.model.slot(tile) for tile in range(16)}
+    bench.write(SEARCH_ENABLE, 0b1111)
+    for _ in range(4 * END_DWELL):
+        bench.step()
+        for tile, slot in held.items():
+            bench.expect(bench.model.slot(tile) == slot, f"strong tile {tile} moved")
+    bench.write(SEARCH_ENABLE, 0)
+    for tile in range(16):
+        bench.read(OFFSET(tile), expect_data=bench.model.offset(tile))
+    bench.run(20)
