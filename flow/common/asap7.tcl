@@ -1,0 +1,99 @@
+# ============================================================================
+# asap7.tcl
+# Kit views and stage helpers for OpenROAD
+# ============================================================================
+
+set kit_dir      $::env(FLOW_HOME)/platforms/asap7
+set kit_lib_dir  $kit_dir/lib/NLDM
+set kit_lef_dir  $kit_dir/lef
+
+suppress_message STA 1212
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+# LVT and SLVT cells, and the RVT sequential library for the clock gate
+proc kit_libraries {corner} {
+  global kit_lib_dir
+  set letter [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend files {*}[lsort [glob $kit_lib_dir/asap7sc7p5t_${group}_${vt}_${letter}_nldm_2*.lib*]]
+    }
+  }
+  lappend files {*}[glob $kit_lib_dir/asap7sc7p5t_SEQ_RVT_${letter}_nldm_2*.lib]
+  return $files
+}
+
+proc read_kit_libraries {corner} {
+  foreach file [kit_libraries $corner] {
+    read_liberty $file
+  }
+}
+
+proc read_kit_lefs {} {
+  global kit_lef_dir
+  read_lef $kit_lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {L SL R} {
+    read_lef $kit_lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+}
+
+# Repair picks only LVT and SLVT logic and leaves registers and clock gates
+# at their size, because the slice registers are fixed in place.
+proc set_kit_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}
+}
+
+proc set_kit_rc {} {
+  global kit_dir
+  source $kit_dir/setRC.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The timer only warns when a name matches nothing, so the warnings are
+# collected here and turned into an error.
+proc read_checked_sdc {path} {
+  utl::teeStringBegin
+  set failed [catch {uplevel #0 [list source $path]} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    error "$path: $message"
+  }
+  set misses [regexp -all -inline -line {^\[WARNING [A-Z]+-[0-9]+\].*(?:not found|no valid|ignored|unknown).*$} $output]
+  if {[llength $misses]} {
+    error "$path: [llength $misses] constraint(s) match nothing:\n[join $misses \n]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+proc stage_path {name} {
+  return $::env(BUILD_DIR)/$name.odb
+}
+
+proc load_stage {name {corner slow}} {
+  read_kit_libraries $corner
+  read_db [stage_path $name]
+  read_checked_sdc $::env(SDC_FILE)
+  set_kit_rc
+  set_kit_dont_use
+}
+
+proc save_stage {name} {
+  write_db [stage_path $name]
+}
+
+proc write_report {name text} {
+  file mkdir $::env(BUILD_DIR)/reports
+  set channel [open $::env(BUILD_DIR)/reports/$name w]
+  puts -nonewline $channel $text
+  close $channel
+}
