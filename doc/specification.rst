@@ -67,9 +67,11 @@ belongs to the level above it.
    s >= 2A              +3A      10
    ===================  =======  =========
 
-The slicer register at S uses LEVEL as it stood in cycle S - 1, and the
-output register at S + 1 uses SOFT_SHIFT as it stood in cycle S. Both are
-read straight from the control registers.
+LEVEL and SOFT_SHIFT are registered once in the core beside the slicer
+(the thresholds and levels as ready-made constants), and those registers
+reset to zero with the core. The slicer register at S therefore uses LEVEL
+as it stood in cycle S - 2, and the output register at S + 1 uses SOFT_SHIFT
+as it stood in cycle S - 1.
 
 Symbol j of ``dec_data`` is bits 8j+7:8j. The Gray code is in bits 8j+1:8j
 and the soft value in bits 8j+7:8j+2.
@@ -574,7 +576,45 @@ The slice-placement stage places the window registers and the running-sum
 registers of symbol j in slice j before global placement. The rotator, the
 LMS and the configuration logic span the slices.
 
-9.2 Top
+The tile's outline follows from its synthesized area at T = 1. With every
+flip-flop counted at the area of its scan twin the cells take 2,839 um2, so a
+2:1 core at 58% is 100.44 x 49.14 um inside a 1.08 um margin, and the die is
+102.60 x 51.30 um (57.5% start utilization, run record "tile placed
+timing"). The slice pitch is 100.44 / 24 = 4.185 um. The 18 running-sum
+pins of symbol j are spread across slice j at 4.185 / 18 = 0.23 um, on M5
+tracks, and the 235 west-edge pins take a pitch of about 0.21 um on M4.
+
+9.3 Tile port budgets
+---------------------
+
+Every path across the tile's edge splits the 864 ps left after the setup
+uncertainty between the launching register's side, the top's wire and the
+capturing register's side. The budgets are given in the following table,
+with all minimum delays at zero, since each side covers its own hold.
+
+=============================  =========  ============================================
+Ports                          Budget     Derivation
+=============================  =========  ============================================
+``row_*``, ``err_*``,          in 300 ps  column-foot register to the fourth tile,
+``cfg_*``, ``rst_n``,                     about 250 um: clock to output 65, wire 125,
+``scan_en``                               fan-out 25, derate 10, rounded up to 300
+``sum_in_data``, ``scan_in``   in 300 ps  the previous tile's 150 and 150 of top wire,
+                                          which covers the longest hop (about 140 um
+                                          across a band between columns)
+``sum_out_data``,              out 714 ps 150 of top wire and the next tile's 564, so
+``scan_out``                              the tile keeps 150 ps for its register and
+                                          port buffer
+``tap_data``                   out 714 ps the top's wire to the north band and the
+                                          search's rounding and compare
+all ports, shift mode          3,000 ps   the 4,975 ps shift cycle as 1,975 launch,
+                                          1,025 wire and 1,975 capture
+=============================  =========  ============================================
+
+Every tile input is taken as driven by a BUFx4 and every output as loaded
+with 5 fF (about 20 um of wire and one pin), so the top must buffer each
+tile output within 20 um of its pin.
+
+9.4 Top
 -------
 
 The top is a 3:1 rectangle. From west to east it holds the west region

@@ -351,6 +351,8 @@ class FfeModel:
         self.valid_line = [False] * 5
         self.slicer_s = ZERO_ROW
         self.slicer_level = ZERO_ROW
+        self.slicer_constant_level = 0
+        self.slicer_constant_shift = 0
         self.slicer_gray = ZERO_ROW
         self.slicer_error = np.zeros(SYMBOLS, dtype=bool)
         self.slicer_valid = False
@@ -537,13 +539,15 @@ class FfeModel:
         # error repeaters and output register
         self.repeat_error = self.slicer_error
         self.repeat_valid = self.slicer_valid
-        soft = soft_value(self.slicer_s, self.soft_shift)
+        soft = soft_value(self.slicer_s, self.slicer_constant_shift)
+        self.slicer_constant_shift = self.soft_shift
         self.out_data = pack_decisions(self.slicer_gray, soft)
         self.out_valid = self.slicer_valid
 
         # slicer
         s = saturate16(last_sum)
-        decided, gray, error_sign = slice_symbols(s, self.level)
+        decided, gray, error_sign = slice_symbols(s, self.slicer_constant_level)
+        self.slicer_constant_level = self.level
         self.slicer_s = s
         self.slicer_level = decided
         self.slicer_gray = gray

@@ -31,9 +31,36 @@ module ffe_slicer (
     // Thresholds
     // ------------------------------------------------------------------------
 
-    wire signed [17:0] level_once   = {4'd0, level};
-    wire signed [17:0] level_twice  = {3'd0, level, 1'b0};
-    wire signed [17:0] level_thrice = level_once + level_twice;
+    // LEVEL and SOFT_SHIFT come from the control register file on the far
+    // side of the die, so they are registered here once and every compare
+    // runs against ready-made constants.
+    reg signed [17:0] level_once;
+    reg signed [17:0] level_twice;
+    reg signed [17:0] level_thrice;
+    reg signed [17:0] minus_once;
+    reg signed [17:0] minus_twice;
+    reg signed [17:0] minus_thrice;
+    reg        [3:0]  shift;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            level_once   <= 18'sd0;
+            level_twice  <= 18'sd0;
+            level_thrice <= 18'sd0;
+            minus_once   <= 18'sd0;
+            minus_twice  <= 18'sd0;
+            minus_thrice <= 18'sd0;
+            shift        <= 4'd0;
+        end else begin
+            level_once   <= {4'd0, level};
+            level_twice  <= {3'd0, level, 1'b0};
+            level_thrice <= {4'd0, level} + {3'd0, level, 1'b0};
+            minus_once   <= -{4'd0, level};
+            minus_twice  <= -{3'd0, level, 1'b0};
+            minus_thrice <= -({4'd0, level} + {3'd0, level, 1'b0});
+            shift        <= soft_shift;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Decision per symbol
@@ -47,22 +74,27 @@ module ffe_slicer (
             wire signed [15:0] slice    = in_range ? sum[15:0] : {sum[17], {15{~sum[17]}}};
             wire signed [17:0] wide     = {{2{slice[15]}}, slice};
 
-            wire below_low  = wide < -level_twice;
+            wire below_low  = wide < minus_twice;
             wire below_high = wide < level_twice;
             wire negative   = slice[15];
 
-            wire signed [17:0] decided = below_low  ? -level_thrice :
-                                         negative   ? -level_once   :
-                                         below_high ?  level_once   :
-                                                       level_thrice;
+            // Error sign against each level in parallel, then one select
+            wire below_level_0 = wide < minus_thrice;
+            wire below_level_1 = wide < minus_once;
+            wire below_level_2 = wide < level_once;
+            wire below_level_3 = wide < level_thrice;
+            wire error_negative = below_low  ? below_level_0 :
+                                  negative   ? below_level_1 :
+                                  below_high ? below_level_2 :
+                                               below_level_3;
 
             assign next_sum[16*j +: 16] = slice;
             assign next_gray[2*j +: 2]  = {~negative, ~below_low & below_high};
-            assign next_sign[j]         = wide < decided;
+            assign next_sign[j]         = error_negative;
 
             // Soft value from the slicer register
             wire signed [15:0] held       = slicer_sum[16*j +: 16];
-            wire signed [15:0] shifted    = held >>> soft_shift;
+            wire signed [15:0] shifted    = held >>> shift;
             wire               fits       = (shifted[15:5] == 11'd0) || (shifted[15:5] == 11'h7ff);
             wire        [5:0]  soft_value = fits ? shifted[5:0] : {shifted[15], {5{~shifted[15]}}};
 
