@@ -441,9 +441,11 @@ column-foot register resets to zero.
 A software write to a core-side register reaches the core as a request held
 for one control cycle. The core acts in the core cycle n in which the request
 is first seen (n is the even edge at which the request register loaded), so
-the register takes its new value at edge n + 1. For a tap write or clear the
-column-foot strobe register is set at n + 1 and the accumulator changes at
-n + 3.
+the register takes its new value at edge n + 1. The tap strobes travel up to 600 um from the
+core registers to the column feet, so they take a register stage of their
+own: for a tap write or clear (by software or by the search) that stage is
+set at n + 1, the column-foot strobe register at n + 2, and the accumulator
+changes at n + 4.
 
 6.8 Latency
 -----------

@@ -369,6 +369,10 @@ class FfeModel:
         self.foot_clear = no_tiles
         self.foot_select = tile_zeros
         self.foot_data = tile_zeros
+        self.early_write = no_tiles
+        self.early_clear = no_tiles
+        self.early_select = tile_zeros
+        self.early_data = tile_zeros
 
         # core registers and search state
         self.offsets = self.reset_offsets.copy()
@@ -620,8 +624,13 @@ class FfeModel:
         self.foot_enable = self.tile_enable_bits
         self.foot_adapt = self.adapt_enable_bits
         self.foot_mu = self.mu
-        self.foot_write = np.zeros(TILES, dtype=bool)
-        self.foot_clear = np.zeros(TILES, dtype=bool)
+        # tap strobes pass the core registers' own stage, then the foot's
+        self.foot_write = self.early_write
+        self.foot_clear = self.early_clear
+        self.foot_select = np.where(self.early_write, self.early_select, self.foot_select)
+        self.foot_data = np.where(self.early_write, self.early_data, self.foot_data)
+        self.early_write = np.zeros(TILES, dtype=bool)
+        self.early_clear = np.zeros(TILES, dtype=bool)
 
         # counters
         self.mute = [count - 1 if count > 0 else 0 for count in self.mute]
@@ -679,9 +688,9 @@ class FfeModel:
         return True
 
     def _clear_tiles(self, tiles, touched):
-        clear = self.foot_clear.copy()
+        clear = self.early_clear.copy()
         clear[tiles] = True
-        self.foot_clear = clear
+        self.early_clear = clear
         touched[tiles] = True
 
     def _set_offset(self, tile, value):
@@ -711,15 +720,15 @@ class FfeModel:
                 self._set_offset(index, value)
                 touched[index] = True
         elif kind == 'tap':
-            write = self.foot_write.copy()
+            write = self.early_write.copy()
             write[index] = True
-            select = self.foot_select.copy()
+            select = self.early_select.copy()
             select[index] = sub
-            value = self.foot_data.copy()
+            value = self.early_data.copy()
             value[index] = data & 0xFFFF
-            self.foot_write = write
-            self.foot_select = select
-            self.foot_data = value
+            self.early_write = write
+            self.early_select = select
+            self.early_data = value
             touched[index] = True
 
     def _cluster_tiles(self, k):

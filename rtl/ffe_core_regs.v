@@ -58,10 +58,10 @@ module ffe_core_regs (
     output reg [111:0]          offset;
     output     [3:1]            mute;
     output     [3:1]            step_hold;
-    output     [15:0]           tap_write;
-    output     [15:0]           tap_clear;
-    output     [1:0]            tap_select;
-    output     [15:0]           tap_value;
+    output reg [15:0]           tap_write;
+    output reg [15:0]           tap_clear;
+    output reg [1:0]            tap_select;
+    output reg [15:0]           tap_value;
 
     localparam [6:0] OFFSET_LIMIT   = 97 - TAPS_PER_TILE;
     localparam [1:0] TAP_END        = TAPS_PER_TILE;
@@ -280,6 +280,9 @@ module ffe_core_regs (
     // Offsets and tap strobes per tile
     // ------------------------------------------------------------------------
 
+    wire [15:0] tap_write_next;
+    wire [15:0] tap_clear_next;
+
     genvar i;
     generate
         for (i = 0; i < 16; i = i + 1) begin : g_tile
@@ -311,14 +314,27 @@ module ffe_core_regs (
                 end
             end
 
-            assign tap_write[i]      = write_tap && (request_word[5:2] == TILE);
-            assign tap_clear[i]      = cleared || moved || stepped || restarted_to;
-            assign software_touch[i] = tap_write[i] || cleared || written;
+            assign tap_write_next[i] = write_tap && (request_word[5:2] == TILE);
+            assign tap_clear_next[i] = cleared || moved || stepped || restarted_to;
+            assign software_touch[i] = tap_write_next[i] || cleared || written;
         end
     endgenerate
 
-    assign tap_select = request_word[1:0];
-    assign tap_value  = request_data[15:0];
+    // The column feet lie up to 600 um from here, so the tap strobes take
+    // one register stage of their own before the foot's.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tap_write  <= 16'd0;
+            tap_clear  <= 16'd0;
+            tap_select <= 2'd0;
+            tap_value  <= 16'd0;
+        end else begin
+            tap_write  <= tap_write_next;
+            tap_clear  <= tap_clear_next;
+            tap_select <= request_word[1:0];
+            tap_value  <= request_data[15:0];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Readback
