@@ -54,3 +54,31 @@ update-latency:
 	scripts/update_latency.sh
 
 verify: model-test bench reset-check update-latency
+
+# ----------------------------------------------------------------------------
+# Sign-off checks of the sources
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CORES ?= 4
+
+.PHONY: signoff-bench signoff-mutants signoff-coverage ci ci-checks
+
+signoff-bench: vectors
+	$(SIGNOFF) run signoff/ffe_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_top_bench
+	$(SIGNOFF) run signoff/ffe_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_bench
+
+signoff-mutants: vectors
+	$(SIGNOFF) run signoff/ffe_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_mutants
+	$(SIGNOFF) run signoff/ffe_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_mutants
+
+signoff-coverage: vectors
+	$(SIGNOFF) run signoff/ffe_top.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_top_coverage
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci-checks: model-test signoff-bench reset-check update-latency signoff-coverage signoff-mutants
+
+ci: ci-checks tile-ci top-ci
+	@echo "CI PASS"

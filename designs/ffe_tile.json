@@ -46,8 +46,23 @@
     ],
     "instance": "dut.u_tile_12",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=access_rules",
+      "+test=contiguous",
+      "+test=control_reset",
+      "+test=core_reset",
+      "+test=delay_steps",
+      "+test=mid_traffic",
+      "+test=reset_read",
+      "+test=reset_write",
+      "+test=search_residue",
+      "+test=search_restart",
+      "+test=valid_gap"
+    ],
+    "data": [
+      "build/vectors"
+    ],
+    "seconds": 20
   },
   "spec": "doc/specification.rst",
   "model": "model/ffe_model.py",

@@ -1,0 +1,241 @@
+# ============================================================================
+# Makefile
+# Dillonet-FFE implementation and sign-off
+# ============================================================================
+
+SHELL       := /bin/bash
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 8
+OPENROAD    ?= openroad -exit -no_init -threads $(NUM_CORES)
+SIGNOFF     ?= signoff
+TIME        := /usr/bin/time -f 'elapsed %e s, peak %M kB'
+
+export FLOW_HOME
+
+# ============================================================================
+# ffe_tile
+# ============================================================================
+
+TILE_FLOW   := flow/ffe_tile
+TILE_BUILD  := build/ffe_tile
+TILE_RTL    := $(wildcard rtl/ffe_tile*.v) rtl/ffe_clock_gate.v rtl/ffe_params.vh
+TILE_SETUP  := flow/common/asap7.tcl $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/ffe_tile.sdc
+TILE_ENV    := BUILD_DIR=$(TILE_BUILD) SDC_FILE=$(TILE_FLOW)/ffe_tile.sdc
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# orfs WORK_HOME RTL_DIR TARGETS
+tile_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk WORK_HOME=$(abspath $(1)) \
+	RTL_DIR=$(abspath $(2)) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(TILE_DONT_USE)' $(3)
+
+# stage SCRIPT
+define tile_stage
+	@mkdir -p $(TILE_BUILD)/logs
+	$(TILE_ENV) $(TIME) $(OPENROAD) $(TILE_FLOW)/$(1).tcl 2>&1 | tee $(TILE_BUILD)/logs/$(1).log; \
+		exit $${PIPESTATUS[0]}
+endef
+
+.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-slices \
+	tile-place tile-timing tile-views tile-check tile-early tile-image \
+	tile-sizes tile-ci tile-clean
+
+tile-synth:     $(TILE_BUILD)/1_synth.v
+tile-floorplan: $(TILE_BUILD)/2_1_floorplan.odb
+tile-pins:      $(TILE_BUILD)/2_2_pins.odb
+tile-pdn:       $(TILE_BUILD)/2_3_pdn.odb
+tile-scan:      $(TILE_BUILD)/2_4_scan.odb
+tile-slices:    $(TILE_BUILD)/2_5_slices.odb
+tile-place:     $(TILE_BUILD)/3_1_place_gp.odb
+tile-timing:    $(TILE_BUILD)/3_2_place_timed.odb
+tile-views:     $(TILE_BUILD)/views/ffe_tile.lef $(TILE_BUILD)/views/ffe_tile_slow.lib \
+	$(TILE_BUILD)/views/ffe_tile_typical.lib $(TILE_BUILD)/views/ffe_tile_fast.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(TILE_BUILD)/1_synth.v: $(TILE_RTL) $(TILE_FLOW)/config.mk $(TILE_FLOW)/ffe_tile.sdc flow/common/synth.tcl
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	rm -f $(TILE_BUILD)/orfs/results/asap7/ffe_tile/base/1_*
+	$(TIME) $(call tile_orfs,$(TILE_BUILD)/orfs,rtl,do-yosys-canonicalize do-yosys) \
+		2>&1 | tee $(TILE_BUILD)/logs/synth.log; exit $${PIPESTATUS[0]}
+	cp $(TILE_BUILD)/orfs/reports/asap7/ffe_tile/base/synth_stat.txt $(TILE_BUILD)/reports/synth_stat.txt
+	cp $(TILE_BUILD)/orfs/results/asap7/ffe_tile/base/1_2_yosys.v $@
+
+# Tap group sizes, each from a copy of the RTL with its own include
+TILE_SIZES := 1 2 3
+
+tile-sizes: $(foreach taps,$(TILE_SIZES),$(TILE_BUILD)/sizes/taps_$(taps)/synth_stat.txt)
+	@for taps in $(TILE_SIZES); do \
+		printf 'TAPS_PER_TILE = %s  ' $$taps; \
+		grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(TILE_BUILD)/sizes/taps_$$taps/synth_stat.txt | tail -1; \
+	done
+
+$(TILE_BUILD)/sizes/taps_%/synth_stat.txt: $(TILE_RTL) $(TILE_FLOW)/config.mk flow/common/synth.tcl
+	rm -rf $(TILE_BUILD)/sizes/taps_$*
+	mkdir -p $(TILE_BUILD)/sizes/taps_$*/rtl
+	cp $(TILE_RTL) $(TILE_BUILD)/sizes/taps_$*/rtl/
+	sed -i 's/TAPS_PER_TILE = [0-9]*;/TAPS_PER_TILE = $*;/' $(TILE_BUILD)/sizes/taps_$*/rtl/ffe_params.vh
+	$(call tile_orfs,$(TILE_BUILD)/sizes/taps_$*/orfs,$(TILE_BUILD)/sizes/taps_$*/rtl,do-yosys-canonicalize do-yosys) \
+		> $(TILE_BUILD)/sizes/taps_$*/synth.log 2>&1
+	cp $(TILE_BUILD)/sizes/taps_$*/orfs/reports/asap7/ffe_tile/base/synth_stat.txt $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+$(TILE_BUILD)/2_1_floorplan.odb: $(TILE_BUILD)/1_synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_SETUP)
+	$(call tile_stage,floorplan)
+
+$(TILE_BUILD)/2_2_pins.odb: $(TILE_BUILD)/2_1_floorplan.odb $(TILE_FLOW)/pins.tcl $(TILE_SETUP)
+	$(call tile_stage,pins)
+
+$(TILE_BUILD)/2_3_pdn.odb: $(TILE_BUILD)/2_2_pins.odb $(TILE_FLOW)/pdn.tcl $(TILE_SETUP)
+	$(call tile_stage,pdn)
+
+$(TILE_BUILD)/2_4_scan.odb: $(TILE_BUILD)/2_3_pdn.odb $(TILE_FLOW)/scan.tcl flow/common/scan.tcl $(TILE_SETUP)
+	$(call tile_stage,scan)
+
+$(TILE_BUILD)/2_5_slices.odb: $(TILE_BUILD)/2_4_scan.odb $(TILE_FLOW)/slices.tcl $(TILE_SETUP)
+	$(call tile_stage,slices)
+
+$(TILE_BUILD)/3_1_place_gp.odb: $(TILE_BUILD)/2_5_slices.odb $(TILE_FLOW)/place.tcl $(TILE_SETUP)
+	$(call tile_stage,place)
+
+$(TILE_BUILD)/3_2_place_timed.odb: $(TILE_BUILD)/3_1_place_gp.odb $(TILE_FLOW)/timing.tcl $(TILE_SETUP)
+	$(call tile_stage,timing)
+
+# ----------------------------------------------------------------------------
+# Views for the top, one corner per session
+# ----------------------------------------------------------------------------
+
+$(TILE_BUILD)/views/ffe_tile.lef $(TILE_BUILD)/views/ffe_tile_slow.lib &: $(TILE_BUILD)/3_2_place_timed.odb $(TILE_FLOW)/views.tcl $(TILE_SETUP)
+	@mkdir -p $(TILE_BUILD)/views $(TILE_BUILD)/logs
+	$(TILE_ENV) VIEW_CORNER=slow $(OPENROAD) $(TILE_FLOW)/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_slow.log; \
+		exit $${PIPESTATUS[0]}
+
+$(TILE_BUILD)/views/ffe_tile_%.lib: $(TILE_BUILD)/3_2_place_timed.odb $(TILE_FLOW)/views.tcl $(TILE_SETUP)
+	@mkdir -p $(TILE_BUILD)/views $(TILE_BUILD)/logs
+	$(TILE_ENV) VIEW_CORNER=$* $(OPENROAD) $(TILE_FLOW)/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_$*.log; \
+		exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+tile-check: $(TILE_BUILD)/3_2_place_timed.odb
+	$(TILE_ENV) CHECK_ODB=$(TILE_BUILD)/3_2_place_timed.odb $(OPENROAD) $(TILE_FLOW)/check_floorplan.tcl
+
+tile-early: $(TILE_BUILD)/3_2_place_timed.odb
+	$(SIGNOFF) run signoff/ffe_tile.toml -j $(NUM_CORES) --early $(TILE_BUILD)/3_2_place_timed.odb --out build/signoff/ffe_tile.early
+
+# A palette of 16 colours keeps the picture small enough for the repository
+tile-image: $(TILE_BUILD)/3_2_place_timed.odb
+	$(TILE_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit -threads $(NUM_CORES) \
+		$(TILE_FLOW)/image.tcl
+	convert $(TILE_BUILD)/ffe_tile_placed.png -colors 16 runs/ffe_tile_placed.png
+
+tile-ci: tile-timing tile-check tile-early
+
+tile-clean:
+	rm -rf $(TILE_BUILD)
+include verify.mk
+
+# ============================================================================
+# ffe_top
+# ============================================================================
+
+TOP_FLOW     := flow/ffe_top
+TOP_BUILD    := build/ffe_top
+TOP_RTL      := $(filter-out rtl/ffe_tile%.v,$(wildcard rtl/*.v)) rtl/ffe_params.vh
+TOP_TILE_LEF ?= $(TILE_BUILD)/views/ffe_tile.lef
+TOP_TILE_LIB ?= $(TILE_BUILD)/views/ffe_tile_slow.lib
+TOP_SETUP    := flow/common/asap7.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/ffe_top.sdc \
+	$(TOP_TILE_LEF) $(TOP_TILE_LIB)
+TOP_ENV      := BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_FLOW)/ffe_top.sdc \
+	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
+
+# stage SCRIPT
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) $(TIME) $(OPENROAD) $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP_BUILD)/logs/$(1).log; \
+		exit $${PIPESTATUS[0]}
+endef
+
+.PHONY: top-synth top-floorplan top-pins top-macros top-pdn top-scan top-place \
+	top-timing top-check top-early top-early-synth top-image top-clean top-ci
+
+top-synth:     $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
+top-pins:      $(TOP_BUILD)/2_2_pins.odb
+top-macros:    $(TOP_BUILD)/2_3_macros.odb
+top-pdn:       $(TOP_BUILD)/2_4_pdn.odb
+top-scan:      $(TOP_BUILD)/2_5_scan.odb
+top-place:     $(TOP_BUILD)/3_1_place_gp.odb
+top-timing:    $(TOP_BUILD)/3_2_place_timed.odb
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk flow/common/synth.tcl \
+		$(TOP_TILE_LIB)
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	rm -f $(TOP_BUILD)/orfs/results/asap7/ffe_top/base/1_*
+	$(TIME) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+		DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk WORK_HOME=$(abspath $(TOP_BUILD)/orfs) \
+		TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_LIB=$(abspath $(TOP_TILE_LIB)) \
+		NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-yosys-canonicalize do-yosys \
+		2>&1 | tee $(TOP_BUILD)/logs/synth.log; exit $${PIPESTATUS[0]}
+	cp $(TOP_BUILD)/orfs/reports/asap7/ffe_top/base/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt
+	cp $(TOP_BUILD)/orfs/results/asap7/ffe_top/base/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, placement and timing
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_SETUP)
+	$(call top_stage,floorplan)
+
+$(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/pins.tcl $(TOP_SETUP)
+	$(call top_stage,pins)
+
+$(TOP_BUILD)/2_3_macros.odb: $(TOP_BUILD)/2_2_pins.odb $(TOP_FLOW)/macros.tcl $(TOP_SETUP)
+	$(call top_stage,macros)
+
+$(TOP_BUILD)/2_4_pdn.odb: $(TOP_BUILD)/2_3_macros.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETUP)
+	$(call top_stage,pdn)
+
+$(TOP_BUILD)/2_5_scan.odb: $(TOP_BUILD)/2_4_pdn.odb $(TOP_FLOW)/scan.tcl $(TOP_SETUP)
+	$(call top_stage,scan)
+
+$(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/2_5_scan.odb $(TOP_FLOW)/place.tcl $(TOP_SETUP)
+	$(call top_stage,place)
+
+$(TOP_BUILD)/3_2_place_timed.odb: $(TOP_BUILD)/3_1_place_gp.odb $(TOP_FLOW)/timing.tcl $(TOP_SETUP)
+	$(call top_stage,timing)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+top-check: $(TOP_BUILD)/3_2_place_timed.odb
+	$(TOP_ENV) CHECK_ODB=$(TOP_BUILD)/3_2_place_timed.odb $(OPENROAD) $(TOP_FLOW)/check_floorplan.tcl
+
+top-early: $(TOP_BUILD)/3_2_place_timed.odb tile-views
+	$(SIGNOFF) run signoff/ffe_top.toml --early $(TOP_BUILD)/3_2_place_timed.odb \
+		--out build/signoff/ffe_top.early
+
+top-ci: top-timing top-check top-early
+
+top-early-synth: $(TOP_BUILD)/1_synth.v
+	$(SIGNOFF) run signoff/ffe_top.toml --early $(TOP_BUILD)/1_synth.v
+
+top-image: $(TOP_BUILD)/3_1_place_gp.odb
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+		$(TOP_FLOW)/image.tcl
+
+top-clean:
+	rm -rf $(TOP_BUILD)

@@ -1,0 +1,102 @@
+# ============================================================================
+# load.tcl
+# Top views, outline and stage loading
+# ============================================================================
+
+source flow/common/asap7.tcl
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+proc read_top_lefs {} {
+    global kit_lef_dir
+    read_kit_lefs
+    read_lef $kit_lef_dir/fakeregfile_64x64.lef
+    read_lef $::env(TILE_LEF)
+}
+
+# Kit cells come first, so that the session keeps their ps and fF units. The
+# tile comes as its placed model at the slow corner, and the FIFO macro as
+# its typical view, which the SDC derates.
+proc read_top_libraries {} {
+    global kit_lib_dir
+    read_kit_libraries slow
+    read_liberty $kit_lib_dir/fakeregfile_64x64.lib
+    read_liberty $::env(TILE_LIB)
+}
+
+proc load_top_stage {name} {
+    read_top_libraries
+    read_db [stage_path $name]
+    read_checked_sdc $::env(SDC_FILE)
+    set_kit_rc
+    set_kit_dont_use
+
+    # The platform gives M8 and M9 no resistance, which stops any grid
+    # analysis. These are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Every size follows from the tile outline. The tiles form four columns of
+# four with channels between them, over a south band as deep as a FIFO macro
+# and its hold buffers and under a north band, and the die is three times as
+# wide as it is high.
+proc top_outline {} {
+    set site_width  0.054
+    set row_height  0.270
+    set column_gap  10.80
+    set stack_gap   5.40
+    set south_band  36.72
+    set north_band  24.30
+    set core_margin 2.16
+
+    set tile    [[ord::get_db] findMaster ffe_tile]
+    set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
+    set tile_w  [expr {double([$tile getWidth]) / $dbu}]
+    set tile_h  [expr {double([$tile getHeight]) / $dbu}]
+
+    set array_w [expr {4 * $tile_w + 3 * $column_gap}]
+    set array_h [expr {4 * $tile_h + 3 * $stack_gap}]
+    set rows    [expr {int(ceil(($south_band + $array_h + $north_band) / $row_height))}]
+    set core_h  [expr {$rows * $row_height}]
+    set die_h   [expr {$core_h + 2 * $core_margin}]
+    set sites   [expr {int(round((3 * $die_h - 2 * $core_margin) / $site_width))}]
+    set core_w  [expr {$sites * $site_width}]
+    set die_w   [expr {$core_w + 2 * $core_margin}]
+
+    set offset  [expr {round(($core_w - $array_w) / 2 / $site_width) * $site_width}]
+    set array_x [expr {$core_margin + $offset}]
+    set array_y [expr {$core_margin + $south_band}]
+
+    return [dict create \
+        die_w   $die_w    die_h   $die_h    core_margin $core_margin \
+        core_w  $core_w   core_h  $core_h \
+        tile_w  $tile_w   tile_h  $tile_h \
+        column_gap $column_gap  stack_gap $stack_gap \
+        array_x $array_x  array_y $array_y  array_w $array_w  array_h $array_h]
+}
+
+# The tile array as placed, widened by the keep-out, in database units
+proc array_box {} {
+    set block   [ord::get_db_block]
+    set keepout [expr {round(2.16 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set box     {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "ffe_tile"} continue
+        set bbox [$inst getBBox]
+        set edges [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {![llength $box]} { set box $edges; continue }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$bbox xMin])}] [expr {min($y0, [$bbox yMin])}] \
+                      [expr {max($x1, [$bbox xMax])}] [expr {max($y1, [$bbox yMax])}]]
+    }
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 - $keepout}] [expr {$y0 - $keepout}] \
+                 [expr {$x1 + $keepout}] [expr {$y1 + $keepout}]]
+}

@@ -1,0 +1,186 @@
+# ============================================================================
+# place.tcl
+# Top global placement, repair and legalization
+# ============================================================================
+
+source flow/ffe_top/load.tcl
+
+load_top_stage 2_5_scan
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+buffer_ports
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The regions hold each unit to its band during global placement only. They
+# are then removed, because repair buffers join no region and legalization
+# would have to move them out. The array has no rows, so the placer leaves it
+# empty, and the blockage over it is added only now because the placer counts
+# a blockage as fixed area in every region and then diverges.
+global_placement -density 0.60
+
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+create_blockage -region [lmap edge [array_box] {expr {double($edge) / $dbu}}]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains 16 (clk) and 17 (ctrl_clk) run through the top's own scan flip-flops,
+# nearest neighbor first from the chain's scan_in pin. The tile chains are
+# joined in the RTL. SDFH has only QN, so every stage inverts.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set inputs [lmap iterm [$driver getITerms] {
+            expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}
+        }]
+        set net [lindex $inputs 0]
+    }
+    return ""
+}
+
+proc pin_location {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A port buffer is placed on the pin, between the pin's net and the chain.
+proc port_buffer {name location input output} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+}
+
+proc stitch_chain {flops chain} {
+    set block   [ord::get_db_block]
+    set in_pin  [$block findBTerm "scan_in\[$chain\]"]
+    set out_pin [$block findBTerm "scan_out\[$chain\]"]
+
+    # Order
+    set remaining [dict create]
+    foreach flop $flops {
+        dict set remaining $flop [$flop getLocation]
+    }
+    lassign [pin_location $in_pin] x y
+    set order {}
+    while {[dict size $remaining]} {
+        set best ""
+        set best_distance 0
+        dict for {flop location} $remaining {
+            set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $flop
+                set best_distance $distance
+            }
+        }
+        lappend order $best
+        lassign [dict get $remaining $best] x y
+        dict unset remaining $best
+    }
+
+    # Input pin to the first stage
+    set pin_net [$in_pin getNet]
+    if {$pin_net eq "NULL"} {
+        set pin_net [odb::dbNet_create $block scan_in_$chain]
+        $in_pin connect $pin_net
+    }
+    set previous [odb::dbNet_create $block scan_in_${chain}_buffered]
+    port_buffer scan_in_${chain}_buffer [pin_location $in_pin] $pin_net $previous
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+
+    # Last stage to the output pin, in place of the tie cell that held it low
+    set old [$out_pin getNet]
+    $out_pin disconnect
+    set pin_net [odb::dbNet_create $block scan_out_$chain]
+    $out_pin connect $pin_net
+    port_buffer scan_out_${chain}_buffer [pin_location $out_pin] $previous $pin_net
+    while {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] <= 1} {
+        set driver [lindex [$old getITerms] 0]
+        odb::dbNet_destroy $old
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set old "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set old [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    puts "chain $chain: [llength $order] flip-flops"
+}
+
+set chains [dict create clk {} ctrl_clk {}]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict lappend chains [clock_port [[$inst findITerm CLK] getNet]] $inst
+}
+if {[dict size $chains] != 2} {
+    error "scan flip-flops on clocks other than clk and ctrl_clk: [dict keys $chains]"
+}
+stitch_chain [dict get $chains clk]      16
+stitch_chain [dict get $chains ctrl_clk] 17
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Cells that legalization moves out of the channels lengthen their nets, so
+# the design is repaired again on legal positions.
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage 3_1_place_gp
