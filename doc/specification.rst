@@ -633,6 +633,23 @@ route up to M7, and power is on M8 and M9.
 The sum snakes up C3, across the north band, down C2, across the south band,
 up C1, across the north band, down C0 and into the east region.
 
+The top's outline follows from the tile's. The tile array is
+4 x 102.6 + 3 x 10.8 = 442.8 um wide and 4 x 51.3 + 3 x 5.4 = 221.4 um high.
+The south band takes 36.72 um (an SRAM of 28 um and rows for its hold
+buffers) and the north band 24.3 um, so the core is 282.42 um high. With a
+2.16 um margin the die is 860.22 x 286.74 um, exactly 3:1, and the tiles
+take 34.1% of it (run record "top placed timing"). Each echo column's three
+SRAMs sit on the core's south edge under the column, pins facing west.
+Samples are pinned along the west edge and decisions along the east edge on
+M4, the AXI4-Lite port over the tile array on the north edge and the clocks,
+resets and scan in the middle of the south edge on M5.
+
+The top is fed from bumps on M9 at 48 um (x) by 50 um (y) for each rail,
+with VSS offset from VDD. The closest published figure for this kit, 1.3%
+of drop at 1.6 W/mm2 with 50 um bumps, scales with the square of the pitch,
+so the 2% share of the top allows about 62 um. The drop has not been
+analysed yet.
+
 10. Power
 =========
 

@@ -23,7 +23,7 @@ detailed routing.
    tile slice placement          e91a45a  placement     +10.9      0           \-       \-        \-     tile 102.6 x 51.3 um
    tile placed timing            e91a45a  placement     +23.9      0           \-       \-        \-     22,418 cells, 57.5% start
    top placement regions         4e69d25  placement     -312.9     -67,610     \-       \-        \-     interim tile model
-   top placed timing             2c6cbef  placement     -66.4      -13,568     +8.3     \-        \-     860.2 x 286.7 um, 27,595 top cells
+   top placed timing             89cfd3d  placement     -66.4      -13,568     +8.3     \-        \-     860.2 x 286.7 um, 27,595 top cells
    top placed timing, rerun      89cfd3d  placement     -34.0      -6,561      +7.8     \-        \-     same outline
    ============================  =======  ============  =========  ==========  =======  ========  =====  ============================
 
