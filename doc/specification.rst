@@ -645,7 +645,7 @@ M4, the AXI4-Lite port over the tile array on the north edge and the clocks,
 resets and scan in the middle of the south edge on M5.
 
 The top is fed from bumps on M9 at 48 um (x) by 50 um (y) for each rail,
-with VSS offset from VDD. The closest published figure for this kit, 1.3%
+with VSS offset from VDD. The sign-off tool's notes for this kit give 1.3%
 of drop at 1.6 W/mm2 with 50 um bumps, scales with the square of the pitch,
 so the 2% share of the top allows about 62 um. The drop has not been
 analysed yet.
