@@ -45,8 +45,8 @@ the run and the commit that made it.
 | Static IR drop 3% per rail | | not run (no routed grid) | open |
 | Tile outline 2:1, 58% start | | 102.6 x 51.3 um, 57.5% | runs/tile_placed_timing.rst |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst |
-| Mutants (26 of 30, 14 of 20 in control) | | PASS, survivors answered by tests | `signoff run --only mutants`, commit e91a45a |
-| Coverage (90% lines and branches) | | PASS | `signoff run --only coverage`, commit 2fc28ac |
+| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels; top no survivor, tile one (see below) | `signoff run --only mutants` in `make ci`, commit 416bc73 |
+| Coverage (90% lines and branches) | | PASS | `signoff run --only coverage` in `make ci`, commit 416bc73 |
 
 The figures in this table come from `--only` and `--early` runs and from the
 flow's own placed timing, which are no sign-off. Figures at the top rest on
@@ -67,6 +67,12 @@ Open, in the order they come next:
 - One register drives the synchronous reset of every top unit, and its tree
   sets the worst top paths (-34.0 ps). A reset register in each unit is the
   planned fix.
+- One tile mutant survives: the reset value of window row 2 of symbol 19
+  with bit 0 set. The wrong sample leaves the window by the third cycle after
+  a core reset, while every coefficient is still zero (a tap write accepted
+  after the reset lands about five cycles later), and bit 0 is not a sign
+  bit, so no port can see it. This rests on cycle arithmetic and a hand
+  mutant that passes every run; no proof tool decided it.
 - With SEARCH_DWELL below about the number of searched tiles, the search's
   lowest-tile-first move can starve the higher tiles. The bench keeps the
   dwell above that; the specification does not yet state a minimum.
@@ -84,7 +90,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci NUM_CORES=8
 
-It runs the reference model's tests, generates the bench vectors from the
+On a clean checkout with 8 cores it took 16 minutes at commit 416bc73. It
+runs the reference model's tests, generates the bench vectors from the
 model, and runs `signoff run --only lock,design,bench`, `--only coverage` and
 `--only mutants` at both levels, the four-state reset check
 (`scripts/reset_check.sh`), the decision-to-update latency script
