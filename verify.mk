@@ -5,8 +5,7 @@
 
 PYTHON      ?= python3
 VERILATOR   ?= verilator
-BENCH_RUNS  := workload access_rules contiguous control_reset core_reset delay_steps \
-               mid_traffic reset_read reset_write search_residue search_restart valid_gap
+BENCH_RUNS  := $(filter-out harness,$(basename $(notdir $(wildcard tests/cases/*.py))))
 KIT_SEQ     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL_FILES   := $(sort $(wildcard rtl/*.v))
 
