@@ -505,6 +505,13 @@ the top's own logic. Registers load their reset values at edge n + 4. When
 ``rst_n`` is first sampled high at edge m, the core leaves reset after cycle
 m + 2.
 
+The first of the top's two reset registers is shared. The second is repeated
+in every unit of the top (each FIFO and column foot, the slicer, the search
+controller, the core-side registers, the control side's view of the core
+reset, and the sample register with the FIFO pointers), so that each copy is
+placed beside the registers that it resets. A column foot loads its copy from
+its tile reset register, which holds the same value.
+
 A core reset alone clears the datapath, the FIFO fill count and write
 pointer, the taps, the offsets, the delays, the mute counters, the pairing
 and the search state. Samples are dropped and ``dec_valid`` is low from the

@@ -31,7 +31,8 @@ module ffe_axi_regs (
     output wire        s_axi_rvalid,
     input  wire        s_axi_rready,
 
-    input  wire        core_rst_n,
+    input  wire        core_clk,
+    input  wire        core_reset_stage_n,
     input  wire [31:0] readback,
     output wire [6:0]  read_word,
     output reg         request_valid,
@@ -100,6 +101,15 @@ module ffe_axi_regs (
             read_only = (word == WORD_ID) || (word >= WORD_DEPTH_1 && word <= WORD_DEPTH_3);
         end
     endfunction
+
+    // This copy of the core reset register is the module's only flip-flop on
+    // the core clock. It is kept here so that it is placed in the north band,
+    // beside the view below.
+    reg core_rst_n;
+
+    always @(posedge core_clk) begin
+        core_rst_n <= core_reset_stage_n;
+    end
 
     // Control side's view of the core reset
     reg core_view_n;

@@ -5,7 +5,6 @@
 
 module ffe_cluster_foot (
     input  wire         clk,
-    input  wire         rst_n,
     input  wire         core_sync_rst_n,
 
     input  wire [143:0] row_data,
@@ -43,6 +42,15 @@ module ffe_cluster_foot (
     // Tile reset stage
     always @(posedge clk) begin
         tile_rst_n <= core_sync_rst_n;
+    end
+
+    // The foot's own reset register is loaded from the tile reset stage, which
+    // holds the same value as the top's shared stage, so the foot needs no
+    // second reset wire from the top.
+    reg rst_n;
+
+    always @(posedge clk) begin
+        rst_n <= tile_rst_n;
     end
 
     // ------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 
 module ffe_core_regs (
     clk,
-    rst_n,
+    reset_stage_n,
     request_valid,
     request_word,
     request_data,
@@ -37,7 +37,7 @@ module ffe_core_regs (
     localparam TAP_BITS = 16 * TAPS_PER_TILE;
 
     input                       clk;
-    input                       rst_n;
+    input                       reset_stage_n;
     input                       request_valid;
     input      [6:0]            request_word;
     input      [15:0]           request_data;
@@ -68,6 +68,13 @@ module ffe_core_regs (
     localparam [5:0] TAP_COUNT      = TAPS_PER_TILE;
     localparam [6:0] WORD_STATUS    = 7'h10;
     localparam [6:0] WORD_TAP_CLEAR = 7'h17;
+
+    // Local core reset register
+    reg rst_n;
+
+    always @(posedge clk) begin
+        rst_n <= reset_stage_n;
+    end
 
     // ------------------------------------------------------------------------
     // Request decode

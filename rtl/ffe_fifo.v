@@ -5,7 +5,7 @@
 
 module ffe_fifo (
     input  wire         clk,
-    input  wire         rst_n,
+    input  wire         reset_stage_n,
     input  wire [5:0]   write_pointer,
     input  wire [6:0]   fill_count,
     input  wire [5:0]   depth,
@@ -24,6 +24,13 @@ module ffe_fifo (
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg          filled;
+
+    // Local core reset register
+    reg          rst_n;
+
+    always @(posedge clk) begin
+        rst_n <= reset_stage_n;
+    end
 
     // ------------------------------------------------------------------------
     // Macros

@@ -5,7 +5,7 @@
 
 module ffe_search (
     clk,
-    rst_n,
+    reset_stage_n,
     tap_data,
     search_enable,
     search_threshold,
@@ -32,7 +32,7 @@ module ffe_search (
     localparam [SLOT_BITS:0] SLOT_COUNT = SLOTS[SLOT_BITS:0];
 
     input                        clk;
-    input                        rst_n;
+    input                        reset_stage_n;
     // Only the coefficient bits of each accumulator are used
     /* verilator lint_off UNUSEDSIGNAL */
     input      [16*TAP_BITS-1:0] tap_data;
@@ -59,6 +59,13 @@ module ffe_search (
 
     wire [15:0]             expired;
     wire [111:0]            next_offset;
+
+    // Local core reset register
+    reg rst_n;
+
+    always @(posedge clk) begin
+        rst_n <= reset_stage_n;
+    end
 
     // ------------------------------------------------------------------------
     // Action choice

@@ -5,7 +5,7 @@
 
 module ffe_slicer (
     input  wire         clk,
-    input  wire         rst_n,
+    input  wire         reset_stage_n,
     input  wire         gate_rst_n,
     input  wire         sample_valid,
     input  wire [431:0] sum_data,
@@ -26,6 +26,13 @@ module ffe_slicer (
     wire [47:0]  next_gray;
     wire [23:0]  next_sign;
     wire [191:0] next_decision;
+
+    // Local core reset register
+    reg          rst_n;
+
+    always @(posedge clk) begin
+        rst_n <= reset_stage_n;
+    end
 
     // ------------------------------------------------------------------------
     // Thresholds

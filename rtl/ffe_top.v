@@ -69,8 +69,12 @@ module ffe_top (
         .gate_rst_n (ctrl_gate_rst_n)
     );
 
-    // Two stages for the top's own logic, matching the column foot and tile
-    // reset registers, so the whole core enters and leaves reset together
+    // Two stages, matching the column foot and tile reset registers, so the
+    // whole core enters and leaves reset together. Every unit holds its own
+    // copy of the second stage so that it is placed beside the unit, and
+    // core_rst_n here serves only the sample register and the FIFO pointers.
+    // The copies sit inside the units' modules because Yosys merges equal
+    // registers within one module, even under a keep attribute.
     reg core_reset_stage;
     reg core_rst_n;
 
@@ -168,7 +172,7 @@ module ffe_top (
 
     ffe_fifo u_fifo_1 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .reset_stage_n (core_reset_stage),
         .write_pointer (write_pointer),
         .fill_count    (fill_count),
         .depth         (depth_1),
@@ -180,7 +184,7 @@ module ffe_top (
 
     ffe_fifo u_fifo_2 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .reset_stage_n (core_reset_stage),
         .write_pointer (write_pointer),
         .fill_count    (fill_count),
         .depth         (depth_2),
@@ -192,7 +196,7 @@ module ffe_top (
 
     ffe_fifo u_fifo_3 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .reset_stage_n (core_reset_stage),
         .write_pointer (write_pointer),
         .fill_count    (fill_count),
         .depth         (depth_3),
@@ -264,7 +268,6 @@ module ffe_top (
 
     ffe_cluster_foot u_foot_0 (
         .clk              (clk),
-        .rst_n            (core_rst_n),
         .core_sync_rst_n  (core_sync_rst_n),
         .row_data         (sample_data),
         .row_valid        (sample_valid),
@@ -296,7 +299,6 @@ module ffe_top (
 
     ffe_cluster_foot u_foot_1 (
         .clk              (clk),
-        .rst_n            (core_rst_n),
         .core_sync_rst_n  (core_sync_rst_n),
         .row_data         (fifo_1_data),
         .row_valid        (fifo_1_valid),
@@ -328,7 +330,6 @@ module ffe_top (
 
     ffe_cluster_foot u_foot_2 (
         .clk              (clk),
-        .rst_n            (core_rst_n),
         .core_sync_rst_n  (core_sync_rst_n),
         .row_data         (fifo_2_data),
         .row_valid        (fifo_2_valid),
@@ -360,7 +361,6 @@ module ffe_top (
 
     ffe_cluster_foot u_foot_3 (
         .clk              (clk),
-        .rst_n            (core_rst_n),
         .core_sync_rst_n  (core_sync_rst_n),
         .row_data         (fifo_3_data),
         .row_valid        (fifo_3_valid),
@@ -832,17 +832,17 @@ module ffe_top (
     // ------------------------------------------------------------------------
 
     ffe_slicer u_slicer (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .gate_rst_n   (core_gate_rst_n),
-        .sample_valid (sample_valid),
-        .sum_data     (sum_15),
-        .level        (level),
-        .soft_shift   (soft_shift),
-        .err_sign     (slicer_err_sign),
-        .err_valid    (slicer_err_valid),
-        .dec_data     (dec_data),
-        .dec_valid    (dec_valid)
+        .clk           (clk),
+        .reset_stage_n (core_reset_stage),
+        .gate_rst_n    (core_gate_rst_n),
+        .sample_valid  (sample_valid),
+        .sum_data      (sum_15),
+        .level         (level),
+        .soft_shift    (soft_shift),
+        .err_sign      (slicer_err_sign),
+        .err_valid     (slicer_err_valid),
+        .dec_data      (dec_data),
+        .dec_valid     (dec_valid)
     );
 
     // ------------------------------------------------------------------------
@@ -851,7 +851,7 @@ module ffe_top (
 
     ffe_search u_search (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .reset_stage_n    (core_reset_stage),
         .tap_data         (tap_data),
         .search_enable    (search_enable),
         .search_threshold (search_threshold),
@@ -871,7 +871,7 @@ module ffe_top (
 
     ffe_core_regs u_core_regs (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .reset_stage_n  (core_reset_stage),
         .request_valid  (request_valid),
         .request_word   (request_word),
         .request_data   (request_data),
@@ -903,40 +903,41 @@ module ffe_top (
     // ------------------------------------------------------------------------
 
     ffe_axi_regs u_axi_regs (
-        .clk              (ctrl_clk),
-        .rst_n            (ctrl_sync_rst_n),
-        .gate_rst_n       (ctrl_gate_rst_n),
-        .s_axi_awaddr     (s_axi_awaddr),
-        .s_axi_awvalid    (s_axi_awvalid),
-        .s_axi_awready    (s_axi_awready),
-        .s_axi_wdata      (s_axi_wdata),
-        .s_axi_wstrb      (s_axi_wstrb),
-        .s_axi_wvalid     (s_axi_wvalid),
-        .s_axi_wready     (s_axi_wready),
-        .s_axi_bresp      (s_axi_bresp),
-        .s_axi_bvalid     (s_axi_bvalid),
-        .s_axi_bready     (s_axi_bready),
-        .s_axi_araddr     (s_axi_araddr),
-        .s_axi_arvalid    (s_axi_arvalid),
-        .s_axi_arready    (s_axi_arready),
-        .s_axi_rdata      (s_axi_rdata),
-        .s_axi_rresp      (s_axi_rresp),
-        .s_axi_rvalid     (s_axi_rvalid),
-        .s_axi_rready     (s_axi_rready),
-        .core_rst_n       (core_rst_n),
-        .readback         (readback),
-        .read_word        (read_word),
-        .request_valid    (request_valid),
-        .request_word     (request_word),
-        .request_data     (request_data),
-        .tile_enable      (tile_enable),
-        .adapt_enable     (adapt_enable),
-        .mu               (mu),
-        .level            (level),
-        .soft_shift       (soft_shift),
-        .search_enable    (search_enable),
-        .search_threshold (search_threshold),
-        .search_dwell     (search_dwell)
+        .clk                (ctrl_clk),
+        .rst_n              (ctrl_sync_rst_n),
+        .gate_rst_n         (ctrl_gate_rst_n),
+        .s_axi_awaddr       (s_axi_awaddr),
+        .s_axi_awvalid      (s_axi_awvalid),
+        .s_axi_awready      (s_axi_awready),
+        .s_axi_wdata        (s_axi_wdata),
+        .s_axi_wstrb        (s_axi_wstrb),
+        .s_axi_wvalid       (s_axi_wvalid),
+        .s_axi_wready       (s_axi_wready),
+        .s_axi_bresp        (s_axi_bresp),
+        .s_axi_bvalid       (s_axi_bvalid),
+        .s_axi_bready       (s_axi_bready),
+        .s_axi_araddr       (s_axi_araddr),
+        .s_axi_arvalid      (s_axi_arvalid),
+        .s_axi_arready      (s_axi_arready),
+        .s_axi_rdata        (s_axi_rdata),
+        .s_axi_rresp        (s_axi_rresp),
+        .s_axi_rvalid       (s_axi_rvalid),
+        .s_axi_rready       (s_axi_rready),
+        .core_clk           (clk),
+        .core_reset_stage_n (core_reset_stage),
+        .readback           (readback),
+        .read_word          (read_word),
+        .request_valid      (request_valid),
+        .request_word       (request_word),
+        .request_data       (request_data),
+        .tile_enable        (tile_enable),
+        .adapt_enable       (adapt_enable),
+        .mu                 (mu),
+        .level              (level),
+        .soft_shift         (soft_shift),
+        .search_enable      (search_enable),
+        .search_threshold   (search_threshold),
+        .search_dwell       (search_dwell)
     );
 
 endmodule
