@@ -42,7 +42,7 @@ module ffe_core_regs (
     input      [6:0]            request_word;
     input      [15:0]           request_data;
     input      [6:0]            read_word;
-    output reg [31:0]           readback;
+    output     [31:0]           readback;
     input      [16*TAP_BITS-1:0] tap_data;
     input                       search_move;
     input      [3:0]            search_tile;
@@ -348,10 +348,13 @@ module ffe_core_regs (
     // ------------------------------------------------------------------------
 
     reg  [31:0] readback_next;
+    reg  [31:0] register_readback;
+    reg  [16*TAP_BITS-1:0] tap_snapshot;
     wire [3:0]  read_tile = read_word[5:2];
     wire [1:0]  read_tap  = read_word[1:0];
     wire [5:0]  tap_index = TAP_COUNT * {2'd0, read_tile} + {4'd0, read_tap};
-    wire [15:0] tap_read  = tap_data[16*tap_index +: 16];
+    wire [15:0] tap_read  = tap_snapshot[16*tap_index +: 16];
+    wire        tap_word  = read_word[6] && (read_tap < TAP_END);
 
     always @(*) begin
         readback_next = 32'd0;
@@ -363,14 +366,18 @@ module ffe_core_regs (
             readback_next = {26'd0, depth[6*read_word[1:0] +: 6]};
         end else if (read_word[6:4] == 3'b010) begin
             readback_next = {25'd0, offset[7*read_word[3:0] +: 7]};
-        end else if (read_word[6] && (read_tap < TAP_END)) begin
-            readback_next = {{16{tap_read[15]}}, tap_read};
         end
     end
 
-    // Loads at every edge without reset, so a read returns the value of the cycle before
+    // Both load at every edge without reset, so a read returns the value of
+    // the cycle before. The tap values are taken whole and selected after
+    // the register, because the read address reaches every tile column too
+    // late for one core cycle. The select has the whole control cycle.
     always @(posedge clk) begin
-        readback <= readback_next;
+        register_readback <= readback_next;
+        tap_snapshot      <= tap_data;
     end
+
+    assign readback = tap_word ? {{16{tap_read[15]}}, tap_read} : register_readback;
 
 endmodule
