@@ -30,6 +30,13 @@ tile_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk WORK_HOME=$(abspath $(1)) \
 	RTL_DIR=$(abspath $(2)) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(TILE_DONT_USE)' $(3)
 
+# tile_view STAGE FOLDER CORNER
+define tile_view
+	@mkdir -p $(TILE_BUILD)/$(2) $(TILE_BUILD)/logs
+	$(TILE_ENV) VIEW_STAGE=$(1) VIEW_DIR=$(TILE_BUILD)/$(2) VIEW_CORNER=$(3) $(OPENROAD) $(TILE_FLOW)/views.tcl \
+		2>&1 | tee $(TILE_BUILD)/logs/$(2)_$(3).log; exit $${PIPESTATUS[0]}
+endef
+
 # stage SCRIPT
 define tile_stage
 	@mkdir -p $(TILE_BUILD)/logs
@@ -38,7 +45,7 @@ define tile_stage
 endef
 
 .PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-slices \
-	tile-place tile-timing tile-views tile-check tile-early tile-image \
+	tile-place tile-timing tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-check tile-early tile-image \
 	tile-sizes tile-ci tile-clean
 
 tile-synth:     $(TILE_BUILD)/1_synth.v
@@ -49,6 +56,12 @@ tile-scan:      $(TILE_BUILD)/2_4_scan.odb
 tile-slices:    $(TILE_BUILD)/2_5_slices.odb
 tile-place:     $(TILE_BUILD)/3_1_place_gp.odb
 tile-timing:    $(TILE_BUILD)/3_2_place_timed.odb
+tile-cts:       $(TILE_BUILD)/4_cts.odb
+tile-grt:       $(TILE_BUILD)/5_1_grt.odb
+tile-route:     $(TILE_BUILD)/5_2_route.odb
+tile-eco:       $(TILE_BUILD)/5_3_eco.odb
+tile-final:     $(TILE_BUILD)/6_final.odb
+tile-gds:       $(TILE_BUILD)/6_final.gds
 tile-views:     $(TILE_BUILD)/views/ffe_tile.lef $(TILE_BUILD)/views/ffe_tile_slow.lib \
 	$(TILE_BUILD)/views/ffe_tile_typical.lib $(TILE_BUILD)/views/ffe_tile_fast.lib
 
@@ -101,25 +114,78 @@ $(TILE_BUILD)/2_4_scan.odb: $(TILE_BUILD)/2_3_pdn.odb $(TILE_FLOW)/scan.tcl flow
 $(TILE_BUILD)/2_5_slices.odb: $(TILE_BUILD)/2_4_scan.odb $(TILE_FLOW)/slices.tcl $(TILE_SETUP)
 	$(call tile_stage,slices)
 
-$(TILE_BUILD)/3_1_place_gp.odb: $(TILE_BUILD)/2_5_slices.odb $(TILE_FLOW)/place.tcl $(TILE_SETUP)
+$(TILE_BUILD)/3_1_place_gp.odb: $(TILE_BUILD)/2_5_slices.odb $(TILE_FLOW)/place.tcl flow/common/scan.tcl $(TILE_SETUP)
 	$(call tile_stage,place)
 
 $(TILE_BUILD)/3_2_place_timed.odb: $(TILE_BUILD)/3_1_place_gp.odb $(TILE_FLOW)/timing.tcl $(TILE_SETUP)
 	$(call tile_stage,timing)
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_2_place_timed.odb $(TILE_FLOW)/cts.tcl $(TILE_SETUP)
+	$(call tile_stage,cts)
+
+$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/route_global.tcl $(TILE_SETUP)
+	$(call tile_stage,route_global)
+
+$(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb $(TILE_FLOW)/route_detail.tcl $(TILE_SETUP)
+	$(call tile_stage,route_detail)
+
+$(TILE_BUILD)/5_2_route.spef: $(TILE_BUILD)/5_2_route.odb $(TILE_FLOW)/extract.tcl $(TILE_SETUP)
+	$(TILE_ENV) EXTRACT_STAGE=5_2_route $(OPENROAD) $(TILE_FLOW)/extract.tcl > $(TILE_BUILD)/logs/extract.log 2>&1
+
+$(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/5_2_route.spef $(TILE_FLOW)/eco.tcl $(TILE_SETUP)
+	$(call tile_stage,eco)
+
+$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef &: \
+		$(TILE_BUILD)/5_3_eco.odb $(TILE_FLOW)/final.tcl $(TILE_SETUP)
+	$(call tile_stage,final)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+KIT_DIR       := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS       := $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT       ?= klayout
+PYTHON_EXE    ?= python3
+
+# gds_merge BUILD DESIGN LEFS GDS
+# The technology file names its LEF files relative to the DEF's folder,
+# so one is written for each level.
+define gds_merge
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(KIT_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+		--lef-files $(abspath $(3)) --reference-dir $(abspath $(1))
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(2) \
+		-rd in_def=$(1)/6_final.def -rd in_files="$(4)" -rd seal_file="" \
+		-rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/gds.log; exit $${PIPESTATUS[0]}
+endef
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def
+	$(call gds_merge,$(TILE_BUILD),ffe_tile,$(KIT_LEFS),$(KIT_GDS))
+
+# ----------------------------------------------------------------------------
 # Views for the top, one corner per session
 # ----------------------------------------------------------------------------
 
-$(TILE_BUILD)/views/ffe_tile.lef $(TILE_BUILD)/views/ffe_tile_slow.lib &: $(TILE_BUILD)/3_2_place_timed.odb $(TILE_FLOW)/views.tcl $(TILE_SETUP)
-	@mkdir -p $(TILE_BUILD)/views $(TILE_BUILD)/logs
-	$(TILE_ENV) VIEW_CORNER=slow $(OPENROAD) $(TILE_FLOW)/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_slow.log; \
-		exit $${PIPESTATUS[0]}
+$(TILE_BUILD)/views/ffe_tile.lef $(TILE_BUILD)/views/ffe_tile_slow.lib &: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_FLOW)/views.tcl $(TILE_SETUP)
+	$(call tile_view,6_final,views,slow)
 
-$(TILE_BUILD)/views/ffe_tile_%.lib: $(TILE_BUILD)/3_2_place_timed.odb $(TILE_FLOW)/views.tcl $(TILE_SETUP)
-	@mkdir -p $(TILE_BUILD)/views $(TILE_BUILD)/logs
-	$(TILE_ENV) VIEW_CORNER=$* $(OPENROAD) $(TILE_FLOW)/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_$*.log; \
-		exit $${PIPESTATUS[0]}
+$(TILE_BUILD)/views/ffe_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_FLOW)/views.tcl $(TILE_SETUP)
+	$(call tile_view,6_final,views,$*)
+
+# The top's early flow in CI starts from the placed tile's views
+$(TILE_BUILD)/views_placed/ffe_tile.lef $(TILE_BUILD)/views_placed/ffe_tile_slow.lib &: $(TILE_BUILD)/3_2_place_timed.odb $(TILE_FLOW)/views.tcl $(TILE_SETUP)
+	$(call tile_view,3_2_place_timed,views_placed,slow)
+
+$(TILE_BUILD)/views_placed/ffe_tile_%.lib: $(TILE_BUILD)/3_2_place_timed.odb $(TILE_FLOW)/views.tcl $(TILE_SETUP)
+	$(call tile_view,3_2_place_timed,views_placed,$*)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -143,19 +209,29 @@ tile-clean:
 	rm -rf $(TILE_BUILD)
 include verify.mk
 
+# Stage databases survive an interrupted make
+.PRECIOUS: build/%.odb
+
 # ============================================================================
 # ffe_top
 # ============================================================================
 
 TOP_FLOW     := flow/ffe_top
-TOP_BUILD    := build/ffe_top
+TOP_BUILD    ?= build/ffe_top
 TOP_RTL      := $(filter-out rtl/ffe_tile%.v,$(wildcard rtl/*.v)) rtl/ffe_params.vh
-TOP_TILE_LEF ?= $(TILE_BUILD)/views/ffe_tile.lef
-TOP_TILE_LIB ?= $(TILE_BUILD)/views/ffe_tile_slow.lib
+
+# The top is built on the routed tile's views. CI's early flow takes the
+# placed tile's views instead, in a build folder of its own.
+TOP_VIEWS         ?= views
+TOP_TILE_VIEWS    := $(TILE_BUILD)/$(TOP_VIEWS)
+TOP_TILE_LEF      := $(TOP_TILE_VIEWS)/ffe_tile.lef
+TOP_TILE_LIB      := $(TOP_TILE_VIEWS)/ffe_tile_slow.lib
+TOP_TILE_LIB_FAST := $(TOP_TILE_VIEWS)/ffe_tile_fast.lib
+TOP_TILE_ALL      := $(TOP_TILE_LEF) $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/ffe_tile_$(corner).lib)
 TOP_SETUP    := flow/common/asap7.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/ffe_top.sdc \
-	$(TOP_TILE_LEF) $(TOP_TILE_LIB)
+	$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FAST)
 TOP_ENV      := BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_FLOW)/ffe_top.sdc \
-	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
+	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_LIB_FAST=$(TOP_TILE_LIB_FAST)
 
 # stage SCRIPT
 define top_stage
@@ -165,7 +241,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-pins top-macros top-pdn top-scan top-place \
-	top-timing top-check top-early top-early-synth top-image top-clean top-ci
+	top-timing top-cts top-grt top-route top-final top-gds top-check top-early top-early-synth top-image top-clean top-ci
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
@@ -175,6 +251,11 @@ top-pdn:       $(TOP_BUILD)/2_4_pdn.odb
 top-scan:      $(TOP_BUILD)/2_5_scan.odb
 top-place:     $(TOP_BUILD)/3_1_place_gp.odb
 top-timing:    $(TOP_BUILD)/3_2_place_timed.odb
+top-cts:       $(TOP_BUILD)/4_cts.odb
+top-grt:       $(TOP_BUILD)/5_1_grt.odb
+top-route:     $(TOP_BUILD)/5_2_route.odb
+top-final:     $(TOP_BUILD)/6_final.odb
+top-gds:       $(TOP_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -218,17 +299,41 @@ $(TOP_BUILD)/3_2_place_timed.odb: $(TOP_BUILD)/3_1_place_gp.odb $(TOP_FLOW)/timi
 	$(call top_stage,timing)
 
 # ----------------------------------------------------------------------------
+# Clock trees, routing and GDS
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_place_timed.odb $(TOP_FLOW)/cts.tcl $(TOP_SETUP)
+	$(call top_stage,cts)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route_global.tcl $(TOP_SETUP)
+	$(call top_stage,route_global)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route_detail.tcl $(TOP_SETUP)
+	$(call top_stage,route_detail)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: \
+		$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP)
+	$(call top_stage,final)
+
+# The tile's GDS goes in whole, and the FIFO macro, which has no layout,
+# stays an empty cell.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds
+	$(call gds_merge,$(TOP_BUILD),ffe_top,$(KIT_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(TOP_TILE_LEF),$(KIT_GDS) $(TILE_BUILD)/6_final.gds)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 top-check: $(TOP_BUILD)/3_2_place_timed.odb
 	$(TOP_ENV) CHECK_ODB=$(TOP_BUILD)/3_2_place_timed.odb $(OPENROAD) $(TOP_FLOW)/check_floorplan.tcl
 
-top-early: $(TOP_BUILD)/3_2_place_timed.odb tile-views
+top-early: $(TOP_BUILD)/3_2_place_timed.odb $(TOP_TILE_ALL)
 	$(SIGNOFF) run signoff/ffe_top.toml --early $(TOP_BUILD)/3_2_place_timed.odb \
-		--out build/signoff/ffe_top.early
+		-D tile_views=$(TOP_TILE_VIEWS) --out build/signoff/ffe_top.early
 
-top-ci: top-timing top-check top-early
+top-ci:
+	$(MAKE) --no-print-directory top-timing top-check top-early \
+		TOP_BUILD=build/ffe_top_early TOP_VIEWS=views_placed
 
 top-early-synth: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/ffe_top.toml --early $(TOP_BUILD)/1_synth.v
@@ -239,3 +344,53 @@ top-image: $(TOP_BUILD)/3_1_place_gp.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# ============================================================================
+# Sign-off of both levels and the project's own checks
+# ============================================================================
+
+.PHONY: signoff signoff-tile signoff-top layout-checks final-checks scan-shift scan-shift-faults
+
+signoff-tile: $(TILE_BUILD)/6_final.gds tile-views
+	$(SIGNOFF) run signoff/ffe_tile.toml -j $(NUM_CORES) --out build/signoff/ffe_tile
+
+signoff-top: $(TOP_BUILD)/6_final.gds signoff-tile
+	$(SIGNOFF) run signoff/ffe_top.toml -j $(NUM_CORES) --out build/signoff/ffe_top
+
+layout-checks: $(TILE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
+	scripts/layout_checks.sh tile $(TILE_BUILD)/6_final.odb
+	scripts/layout_checks.sh top $(TOP_BUILD)/6_final.odb
+
+final-checks: $(TILE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
+	$(TILE_ENV) CHECK_ODB=$(TILE_BUILD)/6_final.odb $(OPENROAD) $(TILE_FLOW)/check_floorplan.tcl
+	$(TOP_ENV) CHECK_ODB=$(TOP_BUILD)/6_final.odb $(OPENROAD) $(TOP_FLOW)/check_floorplan.tcl
+
+scan-shift: $(TILE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v
+	scripts/scan_shift.sh tile $(TILE_BUILD)/6_final.v
+	scripts/scan_shift.sh top $(TOP_BUILD)/6_final.v $(TILE_BUILD)/6_final.v
+
+# Each fault must change the netlist and make the shift fail on a chain
+SCAN_FAULTS := $(basename $(notdir $(wildcard tests/faults/scan_*.sed)))
+
+scan-shift-faults: $(TILE_BUILD)/6_final.v
+	@mkdir -p build/scan_shift/faults
+	@for fault in $(SCAN_FAULTS); do \
+		netlist=build/scan_shift/faults/$$fault.v; \
+		sed -f tests/faults/$$fault.sed $(TILE_BUILD)/6_final.v > $$netlist; \
+		if cmp -s $(TILE_BUILD)/6_final.v $$netlist; then echo "$$fault: netlist unchanged"; exit 1; fi; \
+		if SCAN_SHIFT_OUT=build/scan_shift/faults/$$fault scripts/scan_shift.sh tile $$netlist \
+				> build/scan_shift/faults/$$fault.log 2>&1; then \
+			echo "$$fault: not detected"; exit 1; fi; \
+		grep -qE '^[0-9]+ .* FAIL$$' build/scan_shift/faults/$$fault/tile.rpt \
+			|| { echo "$$fault: failed without a chain result"; exit 1; }; \
+		echo "$$fault: detected"; \
+	done
+
+# Every sign-off run and script, however many fail, then one verdict
+signoff:
+	@failed=""; \
+	for target in signoff-tile signoff-top layout-checks final-checks scan-shift scan-shift-faults \
+			clock-tree flat-timing reset-check update-latency; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -97,3 +97,52 @@ proc write_report {name text} {
   puts -nonewline $channel $text
   close $channel
 }
+
+# ----------------------------------------------------------------------------
+# Two corners
+# ----------------------------------------------------------------------------
+
+# From the clock tree on, stages repair setup at the slow corner and hold at
+# the fast one, so both are loaded. Sign-off times one corner per session.
+proc read_kit_corners {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file [kit_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc load_stage_corners {name} {
+  read_kit_corners
+  read_db [stage_path $name]
+  set ::clock_tree_built 1
+  read_checked_sdc $::env(SDC_FILE)
+  set_kit_rc
+  set_kit_dont_use
+}
+
+# The platform estimates clock wires at 51 ohm/um; the tree runs on M5 and
+# M6, whose resistance is far lower.
+proc set_clock_rc {} {
+  set_wire_rc -clock -layer M5
+}
+
+# Clock buffers are SLVT, for a shorter insertion than LVT gives
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root    BUFx16f_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold slack at each corner, in ps
+proc corner_slacks {} {
+  set text ""
+  foreach corner {slow fast} {
+    append text [format "%-6s setup %8.1f ps  hold %8.1f ps\n" $corner \
+      [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}] \
+      [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+  }
+  return $text
+}

@@ -216,6 +216,135 @@ result scan_flops [expr {![llength $plain] && $scan_flops > 0}] \
 result scan_enable [expr {![llength $loose]}] \
   "SE of $scan_flops flops and $gates clock gates from scan_en, [llength $loose] not[expr {[llength $loose] ? ": [lrange $loose 0 4]" : ""}]"
 
+# Scan pins
+set chain_count 4
+set scan_pins {scan_en}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set found_pins [lsearch -all -inline -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_(in|out)\[}]
+set wrong_pins {}
+foreach name $scan_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+    lappend wrong_pins "$name missing"
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box xMin] != [$die xMin] || [[$box getTechLayer] getName] ne $short_edge_layer} {
+    lappend wrong_pins "$name off the west edge or not on $short_edge_layer"
+  }
+}
+result scan_pins [expr {![llength $wrong_pins] && [llength $found_pins] == 2 * $chain_count}] \
+  "[llength $found_pins] chain pins and scan_en on the west edge[expr {[llength $wrong_pins] ? ", [lrange $wrong_pins 0 4]" : ""}]"
+
+# Follows a net back through buffers and inverters to the port or output pin
+# that drives it
+proc chain_driver {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      return [list pin $driver]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+proc scan_flop_output {traced} {
+  lassign $traced kind driver
+  if {$kind ne "pin" || [[$driver getMTerm] getName] ne "QN"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  return [expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : "NULL"}]
+}
+
+proc describe {traced} {
+  lassign $traced kind driver
+  switch $kind {
+    port    { return "port $driver" }
+    pin     { return "[[$driver getInst] getName]/[[$driver getMTerm] getName]" }
+    default { return "nothing" }
+  }
+}
+
+# Links from each SI back to a chain pin or the previous flop
+set heads  {}
+set next   {}
+set broken {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set traced [chain_driver [[$inst findITerm SI] getNet]]
+  set previous [scan_flop_output $traced]
+  if {[lindex $traced 0] eq "port" && [regexp {^scan_in\[([0-9]+)\]$} [lindex $traced 1] -> chain]} {
+    dict lappend heads $chain $inst
+  } elseif {$previous ne "NULL"} {
+    dict lappend next $previous $inst
+  } else {
+    lappend broken "[$inst getName] SI from [describe $traced]"
+  }
+}
+dict for {previous followers} $next {
+  if {[llength $followers] > 1} {
+    lappend broken "[$previous getName] feeds [llength $followers] SI pins"
+  }
+}
+
+# Each chain from its scan_in pin to its scan_out pin
+set lengths {}
+set on_chain 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set starts [expr {[dict exists $heads $chain] ? [dict get $heads $chain] : {}}]
+  set out_pin [$block findBTerm "scan_out\[$chain\]"]
+  set tail NULL
+  if {$out_pin ne "NULL"} {
+    set tail [scan_flop_output [chain_driver [$out_pin getNet]]]
+  }
+  if {[llength $starts] != 1 || $tail eq "NULL"} {
+    lappend broken "chain $chain has [llength $starts] first flops and [expr {$tail eq "NULL" ? "no" : "a"}] last flop"
+    lappend lengths 0
+    continue
+  }
+  set stage [lindex $starts 0]
+  set length 1
+  while {[dict exists $next $stage] && $length <= $scan_flops} {
+    set stage [lindex [dict get $next $stage] 0]
+    incr length
+  }
+  if {$stage ne $tail} {
+    lappend broken "chain $chain stops at [$stage getName], not at the flop driving scan_out\[$chain\]"
+  }
+  lappend lengths $length
+  incr on_chain $length
+}
+dict for {chain starts} $heads {
+  if {$chain >= $chain_count} {
+    lappend broken "scan_in\[$chain\] is not a chain of the tile"
+  }
+}
+
+# The specification sets no balance, so the spread is printed only
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result scan_chains [expr {![llength $broken] && [dict size $heads] == $chain_count}] \
+  "[llength $lengths] chains of $lengths flops, spread $spread[expr {[llength $broken] ? ", [llength $broken] faults: [lrange $broken 0 4]" : ""}]"
+result scan_coverage [expr {![llength $broken] && $on_chain == $scan_flops && $scan_flops > 0}] \
+  "$on_chain of $scan_flops scan flops on the chains"
+
 # ----------------------------------------------------------------------------
 # Cells inside the core
 # ----------------------------------------------------------------------------

@@ -15,7 +15,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 
 estimate_parasitics -placement

@@ -287,9 +287,9 @@ foreach net [$block getNets] {
 # Scan
 # ----------------------------------------------------------------------------
 
-# Every flip-flop but the reset synchronizers is a scan flip-flop, and every
-# scan flip-flop lies on chain 16 or 17, from its scan_in pin to its
-# scan_out pin.
+# Every flip-flop but the reset synchronizers is a scan flip-flop. Chains 16
+# (clk) and 17 (ctrl_clk) run through the top's own scan flip-flops, and
+# chain 4k + c through chain c of the four tiles of cluster Ck.
 set scan_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -300,56 +300,215 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The next stage of a chain, through any buffers: a scan flip-flop whose SI
-# the net reaches, "end" at the chain's scan_out pin, or "" for neither.
-proc next_stage {net chain} {
-    set frontier [list $net]
-    for {set depth 0} {$depth < 30 && [llength $frontier]} {incr depth} {
-        set buffers {}
-        foreach net $frontier {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} { return end }
-            }
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst   [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-                    return $inst
-                }
-                if {[string match BUF* $master]} {
-                    lappend buffers [[$inst findITerm Y] getNet]
-                }
+# Scan pins on M5 in the middle of the south edge, which the pin side check
+# above covers
+set chain_count 18
+set scan_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index]} continue
+    incr scan_pins
+    if {$index >= $chain_count} {
+        fail "scan pin $name has no chain"
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {[[$shape getTechLayer] getName] ne "M5"} {
+                fail "scan pin $name is on [[$shape getTechLayer] getName], not M5"
             }
         }
-        set frontier $buffers
+    }
+}
+if {$scan_pins != 2 * $chain_count} {
+    fail "$scan_pins scan_in and scan_out pins, not [expr {2 * $chain_count}]"
+}
+
+# The port or output pin behind a net, through buffers and inverters
+proc chain_driver {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return {} }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return [list pin $driver]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+
+# The clock port behind a clock pin, through the tree and its gates
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return "" }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
     }
     return ""
 }
 
-proc chain_length {chain} {
-    set bterm [[ord::get_db_block] findBTerm "scan_in\[$chain\]"]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return -1 }
-    set net   [$bterm getNet]
-    set seen  [dict create]
-    while {1} {
-        set stage [next_stage $net $chain]
-        if {$stage eq "end"} { return [dict size $seen] }
-        if {$stage eq "" || [dict exists $seen $stage]} { return -1 }
-        dict set seen $stage 1
-        set net [[$stage findITerm QN] getNet]
+# A stage is a scan flip-flop, or one chain of one tile, written as
+# "tile:c". Its output pin names the stage that it drives.
+proc stage_of {traced} {
+    lassign $traced kind driver
+    if {$kind ne "pin"} { return "" }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin    [[$driver getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "QN"} { return $inst }
+    if {$master eq "ffe_tile" && [regexp {^scan_out\[([0-3])\]$} $pin -> index]} {
+        return "$inst:$index"
+    }
+    return ""
+}
+
+proc stage_name {stage} {
+    if {[regexp {^(.*):([0-3])$} $stage -> inst index]} {
+        return "[$inst getName] chain $index"
+    }
+    return [$stage getName]
+}
+
+proc describe {traced} {
+    lassign $traced kind driver
+    switch $kind {
+        port    { return "port $driver" }
+        pin     { return "[[$driver getInst] getName]/[[$driver getMTerm] getName]" }
+        default { return "nothing" }
     }
 }
 
-set chained 0
-foreach chain {16 17} {
-    set length [chain_length $chain]
-    if {$length < 0} {
-        fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
-    } else {
-        incr chained $length
+set stages {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        dict set stages $inst [$inst findITerm SI]
+    } elseif {$master eq "ffe_tile"} {
+        for {set index 0} {$index < 4} {incr index} {
+            dict set stages "$inst:$index" [$inst findITerm "scan_in\[$index\]"]
+        }
     }
 }
+
+# Links from each stage's input back to a scan_in pin or the previous stage
+set heads  {}
+set next   {}
+set broken {}
+dict for {stage input} $stages {
+    set traced   [chain_driver [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]]
+    set previous [stage_of $traced]
+    if {[lindex $traced 0] eq "port" && [regexp {^scan_in\[([0-9]+)\]$} [lindex $traced 1] -> index]} {
+        dict lappend heads $index $stage
+    } elseif {$previous ne ""} {
+        dict lappend next $previous $stage
+    } else {
+        lappend broken "[stage_name $stage] is fed from [describe $traced]"
+    }
+}
+dict for {previous followers} $next {
+    if {[llength $followers] > 1} {
+        lappend broken "[stage_name $previous] feeds [llength $followers] stages"
+    }
+}
+
+# Chain order of the tiles, from the tile columns above, gives each cluster
+set position_of {}
+if {[llength $chain] == 16} {
+    for {set position 0} {$position < 16} {incr position} {
+        dict set position_of [lindex $chain $position] $position
+    }
+}
+
+set lengths {}
+set visited [dict create]
+for {set index 0} {$index < $chain_count} {incr index} {
+    set starts  [expr {[dict exists $heads $index] ? [dict get $heads $index] : {}}]
+    set out_pin [$block findBTerm "scan_out\[$index\]"]
+    set traced  [expr {$out_pin eq "NULL" ? {} : [chain_driver [$out_pin getNet]]}]
+    set tail    [stage_of $traced]
+    if {[lindex $traced 0] eq "pin" && [string match *reset_sync* [[[lindex $traced 1] getInst] getName]]} {
+        fail "chain $index ends on the reset synchronizer stage [[[lindex $traced 1] getInst] getName]"
+    }
+    if {[llength $starts] != 1 || $tail eq ""} {
+        fail "chain $index has [llength $starts] first stages and ends on [describe $traced]"
+        lappend lengths 0
+        continue
+    }
+
+    set members {}
+    set stage [lindex $starts 0]
+    while {1} {
+        lappend members $stage
+        if {[dict exists $visited $stage]} break
+        dict set visited $stage $index
+        if {![dict exists $next $stage]} break
+        set stage [lindex [dict get $next $stage] 0]
+    }
+    if {$stage ne $tail} {
+        fail "chain $index stops at [stage_name $stage], not at the stage driving scan_out\[$index\]"
+    }
+
+    # Own chains hold only flip-flops of their clock, tile chains only chain
+    # c of the four tiles of their cluster
+    set flops  [lsearch -all -inline -not -glob $members *:*]
+    set pieces [lsearch -all -inline -glob $members *:*]
+    if {$index >= 16} {
+        set clock [expr {$index == 16 ? "clk" : "ctrl_clk"}]
+        if {[llength $pieces]} {
+            fail "chain $index passes through [llength $pieces] tiles"
+        }
+        foreach flop $flops {
+            set port [clock_port [[$flop findITerm CLK] getNet]]
+            if {$port ne $clock} {
+                fail "chain $index holds [$flop getName], clocked from '$port'"
+            }
+        }
+        lappend lengths [llength $flops]
+    } else {
+        set cluster [expr {$index / 4}]
+        set wanted  [lmap position {0 1 2 3} {
+            format "%d.%d" [expr {4 * (3 - $cluster) + $position}] [expr {$index % 4}]
+        }]
+        set seen {}
+        foreach piece $pieces {
+            lassign [split $piece :] inst piece_index
+            set position [expr {[dict exists $position_of $inst] ? [dict get $position_of $inst] : "?"}]
+            lappend seen "$position.$piece_index"
+        }
+        if {[llength $flops] || [lsort -dictionary $seen] ne $wanted} {
+            fail "chain $index passes tile.chain {[lsort -dictionary $seen]} and [llength $flops] flip-flops, not {$wanted}"
+        }
+        lappend lengths [llength $pieces]
+    }
+}
+
+# Synchronizer stages on a chain
+dict for {stage index} $visited {
+    if {![string match *:* $stage] && [string match *reset_sync* [$stage getName]]} {
+        fail "chain $index passes the reset synchronizer stage [$stage getName]"
+    }
+}
+
+set loose [expr {[dict size $stages] - [dict size $visited]}]
+if {[llength $broken] || $loose} {
+    fail "[llength $broken] broken links and $loose stages off every chain[expr {[llength $broken] ? ": [lrange $broken 0 4]" : ""}]"
+}
+set chained [expr {[lindex $lengths 16] + [lindex $lengths 17]}]
 if {$chained != $scan_flops} {
     fail "chains 16 and 17 hold $chained of $scan_flops scan flip-flops"
 }
@@ -358,8 +517,9 @@ if {$chained != $scan_flops} {
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts [format "outline %.2f x %.2f um (%.3f:1), widest channel %.2f um, %d scan flip-flops on chains 16 and 17" \
-    $die_w $die_h $aspect [um $widest] $chained]
+puts [format "outline %.2f x %.2f um (%.3f:1), widest channel %.2f um" $die_w $die_h $aspect [um $widest]]
+puts [format "%d scan chains, %s tiles on chains 0 to 15, %s scan flip-flops on chains 16 and 17" \
+    [llength $lengths] [lsort -unique [lrange $lengths 0 15]] [lrange $lengths 16 17]]
 if {[llength $failures]} {
     puts "FLOORPLAN CHECK FAIL"
     foreach failure $failures {

@@ -153,13 +153,3 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $control_period -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports ctrl_rst_n]
-
-# ----------------------------------------------------------------------------
-# Tile scan outputs
-# ----------------------------------------------------------------------------
-
-# The tiles' chains are stitched after their placement, so until then each
-# tile ties its scan_out pins low and its timing view has no arc to them.
-# Case analysis states that constant, so top chains 0 to 15 are not left as
-# unconstrained endpoints.
-set_case_analysis 0 [get_pins {u_tile_*/scan_out[*]}]

@@ -39,6 +39,47 @@ proc load_top_stage {name} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# the fast one. The FIFO macro's typical view serves both.
+proc load_top_stage_corners {name} {
+    global kit_lib_dir
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach file [kit_libraries $corner] {
+            read_liberty -corner $corner $file
+        }
+        read_liberty -corner $corner $kit_lib_dir/fakeregfile_64x64.lib
+    }
+    read_liberty -corner slow $::env(TILE_LIB)
+    read_liberty -corner fast $::env(TILE_LIB_FAST)
+    read_db [stage_path $name]
+    set ::clock_tree_built 1
+    read_checked_sdc $::env(SDC_FILE)
+    set_kit_rc
+    set_kit_dont_use
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# The clock port a clock net descends from, through buffers and gates
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set inputs [lmap iterm [$driver getITerms] {
+            expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}
+        }]
+        set net [lindex $inputs 0]
+    }
+    return ""
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

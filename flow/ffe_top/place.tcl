@@ -25,7 +25,7 @@ buffer_ports
 # would have to move them out. The array has no rows, so the placer leaves it
 # empty, and the blockage over it is added only now because the placer counts
 # a blockage as fixed area in every region and then diverges.
-global_placement -density 0.60
+global_placement -timing_driven -density 0.60
 
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
@@ -45,24 +45,6 @@ create_blockage -region [lmap edge [array_box] {expr {double($edge) / $dbu}}]
 # Chains 16 (clk) and 17 (ctrl_clk) run through the top's own scan flip-flops,
 # nearest neighbor first from the chain's scan_in pin. The tile chains are
 # joined in the RTL. SDFH has only QN, so every stage inverts.
-proc clock_port {net} {
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set inputs [lmap iterm [$driver getITerms] {
-            expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}
-        }]
-        set net [lindex $inputs 0]
-    }
-    return ""
-}
-
 proc pin_location {bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
