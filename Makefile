@@ -386,6 +386,17 @@ scan-shift-faults: $(TILE_BUILD)/6_final.v
 		echo "$$fault: detected"; \
 	done
 
+FLAT_INPUTS := $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
+	$(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef
+
+.PHONY: clock-tree flat-timing
+
+clock-tree: $(FLAT_INPUTS)
+	scripts/clock_tree.sh
+
+flat-timing: $(FLAT_INPUTS)
+	scripts/flat_timing.sh
+
 # Every sign-off run and script, however many fail, then one verdict
 signoff:
 	@failed=""; \
