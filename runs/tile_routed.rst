@@ -1,0 +1,55 @@
+.. ============================================================================
+.. tile_routed.rst
+.. Routed tile, clock tree, ECO and full sign-off
+.. ============================================================================
+
+=======================
+Run: tile routed
+=======================
+
+The tile went from the placed database through scan stitching, the clock
+tree, global and detailed routing, the ECO stage, the final database and
+the GDS (``make tile-gds tile-views``), and then through ``signoff run
+signoff/ffe_tile.toml`` in full, in both modes. Two runs were made, both on
+the RTL of commit 694bd5e.
+
+Run 1 (commit 37a755f's flow less the slew margin and the scan_out
+buffers) routed clean, with 7,287 router markers after the first pass and
+none after the seventh. Extraction read 24 ps worse than the global
+router's estimate on the coefficient broadcast (a BUFx10 driving 51
+multiplier inputs across the 102 um tile), so the routed tile missed by
+-27.4 ps at SS. The ECO stage repaired setup on the extracted parasitics
+and rerouted 338 nets, which gave +9.5 ps. Sign-off then failed only
+``electrical``: eleven to nineteen pins over Liberty's 0.32 ns slew at
+each corner (worst 0.3446 ns at FF), and the four scan_out ports without
+a buffer, since the stitching tied the last chain stage straight to the
+pin.
+
+Run 2 added a buffer at every scan_out pin in the stitching and a 20%
+slew margin to every repair_design. It routed clean again and passed every
+check.
+
+.. table:: Table 1 Tile runs, slow corner SS 0.63 V 100 C unless stated
+
+   ===============================  ===========  ===========
+   Figure                           Run 1        Run 2
+   ===============================  ===========  ===========
+   setup after global route, ps     -3.2         -5.2
+   setup routed, extracted, ps      -27.4        \-
+   setup after ECO, ps              +9.5         +11.0
+   hold at FF after ECO, ps         +11.7        +11.3
+   router markers                   0            0
+   clock latency at SS, ps          80 to 177    80 to 177
+   sign-off                         FAIL         PASS
+   ===============================  ===========  ===========
+
+Sign-off of run 2 (``signoff run signoff/ffe_tile.toml --record``) gave
+SIGNOFF PASS with these figures::
+
+    setup_slack_ns=0.011018 hold_slack_ns=0.011295 power_mw=16.21
+    cell_area_um2=2943.1 core_area_um2=4935.6 wire_length_um=1.2424e+05
+
+The deck ran on 36 of the die's 66 windows, as sign-off chooses. The clock
+gates of the RTL are RVT ICGx1 cells and are swapped for the SLVT ICGx4 in
+the clock-tree stage, which took 20 ps off the gated branches. Detailed
+routing took 22 minutes on 6 threads and the ECO stage 12.
