@@ -13,7 +13,7 @@ the GDS (``make tile-gds tile-views``), and then through ``signoff run
 signoff/ffe_tile.toml`` in full, in both modes. Two runs were made, both on
 the RTL of commit 694bd5e.
 
-Run 1 (commit 37a755f's flow less the slew margin and the scan_out
+Run 1 (the flow of commit 37a755f without the slew margin and the scan_out
 buffers) routed clean, with 7,287 router markers after the first pass and
 none after the seventh. Extraction read 24 ps worse than the global
 router's estimate on the coefficient broadcast (a BUFx10 driving 51

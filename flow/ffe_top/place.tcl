@@ -25,7 +25,7 @@ buffer_ports
 # would have to move them out. The array has no rows, so the placer leaves it
 # empty, and the blockage over it is added only now because the placer counts
 # a blockage as fixed area in every region and then diverges.
-global_placement -timing_driven -density 0.60
+global_placement -density 0.60
 
 set block [ord::get_db_block]
 foreach group [$block getGroups] {

@@ -1,0 +1,29 @@
+# ============================================================================
+# route_detail.tcl
+# Top detailed route and filler cells
+# ============================================================================
+
+source flow/ffe_top/load.tcl
+
+load_top_stage 5_1_grt
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+file mkdir $::env(BUILD_DIR)/reports
+detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fill_cells {}
+foreach vt {L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 5_2_route

@@ -1,0 +1,48 @@
+# ============================================================================
+# route_global.tcl
+# Top global route, repair on routed estimates
+# ============================================================================
+
+source flow/ffe_top/load.tcl
+
+load_top_stage_corners 4_cts
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+file mkdir $::env(BUILD_DIR)/reports
+set congestion $::env(BUILD_DIR)/reports/congestion.rpt
+
+pin_access
+global_route -congestion_report_file $congestion -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+puts "after global route\n[corner_slacks]"
+
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+set slacks [corner_slacks]
+puts "after repair\n$slacks"
+
+utl::teeStringBegin
+report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow
+report_checks -path_delay min -group_path_count 3 -digits 1 -corner fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set paths [utl::teeStringEnd]
+write_report grt.rpt "$slacks\n$paths"
+
+save_stage 5_1_grt
