@@ -198,10 +198,10 @@ tile-early: $(TILE_BUILD)/3_2_place_timed.odb
 	$(SIGNOFF) run signoff/ffe_tile.toml -j $(NUM_CORES) --early $(TILE_BUILD)/3_2_place_timed.odb --out build/signoff/ffe_tile.early
 
 # A palette of 16 colours keeps the picture small enough for the repository
-tile-image: $(TILE_BUILD)/3_2_place_timed.odb
-	$(TILE_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit -threads $(NUM_CORES) \
-		$(TILE_FLOW)/image.tcl
-	convert $(TILE_BUILD)/ffe_tile_placed.png -colors 16 runs/ffe_tile_placed.png
+tile-image: $(TILE_BUILD)/6_final.odb
+	$(TILE_ENV) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit \
+		-threads $(NUM_CORES) $(TILE_FLOW)/image.tcl
+	convert $(TILE_BUILD)/ffe_tile_6_final.png -colors 16 runs/ffe_tile_routed.png
 
 tile-ci: tile-timing tile-check tile-early
 

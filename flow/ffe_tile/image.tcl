@@ -1,11 +1,12 @@
 # ============================================================================
 # image.tcl
-# Layout picture of the placed tile
+# Layout picture of the tile
 # ============================================================================
 
 source flow/ffe_tile/settings.tcl
 
-read_db $::env(BUILD_DIR)/3_2_place_timed.odb
+set stage $::env(IMAGE_STAGE)
+read_db $::env(BUILD_DIR)/$stage.odb
 
 # Slice registers stand out from the logic placed around them
 set block [ord::get_db_block]
@@ -24,4 +25,4 @@ gui::set_display_controls "Misc/Scale bar" visible true
 
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -width 900 [file normalize $::env(BUILD_DIR)/ffe_tile_placed.png]
+save_image -area $area -width 900 [file normalize $::env(BUILD_DIR)/ffe_tile_$stage.png]

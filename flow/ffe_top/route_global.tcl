@@ -24,8 +24,6 @@ estimate_parasitics -global_routing
 puts "after global route\n[corner_slacks]"
 
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
 
 global_route -start_incremental
 detailed_placement
