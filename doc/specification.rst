@@ -567,6 +567,21 @@ domain, chain 16 for ``clk`` and chain 17 for ``ctrl_clk``. Shift runs at
 200 MHz on both clocks. In the RTL the scan outputs are tied low and the
 chains are stitched after placement.
 
+A tile's chains are stitched by location, one horizontal band of equal
+flip-flop count a chain, east along the lower half of the band and back
+west along the upper half, so that both ends lie near the scan pins on the
+west edge. Each ``scan_out`` pin is driven through a buffer. The scan
+flip-flop has only an inverted output, so every stage inverts, and a chain
+of odd length delivers the inverse of the pattern shifted in. Chain lengths
+need not be equal; the top's chain 16 is the longest and sets the shift
+length. No chain passes through a reset synchronizer.
+
+The shift check drives a pseudo-random pattern longer than the longest
+chain into every chain at once, with ``scan_en`` high, both resets inactive
+and both clocks at the shift period, and requires each ``scan_out`` to show
+the pattern, with the polarity of the chain's inversion count, exactly the
+chain's traced length of edges later.
+
 9. Floorplan
 ============
 
@@ -663,7 +678,9 @@ analysed yet.
 The static IR drop limit of 3% per rail is split as 1% inside a tile and 2%
 in the top, since the drops of the two levels add. Each SRAM macro is taken
 at 3 mW. The Vt mix is LVT first (flip-flops and clock buffers) and SLVT
-where timing needs it, at most 32% of cells.
+where timing needs it, at most 32% of cells. The share counts standard
+cells by their threshold suffix, with well taps, fillers and decaps left
+out, at each level separately, which also bounds the whole block.
 
 11. Clock insertion budget
 ==========================
@@ -674,6 +691,16 @@ to a tile's clock pin, with 45 ps kept for derates and for the difference
 between a tile's abstract and its routed layout. The top's own flip-flops and
 SRAMs are balanced to the tiles' flip-flops, within 100 ps of skew over the
 whole core, and the ``ctrl_clk`` tree is balanced to the ``clk`` tree.
+
+A latency is the mean of the early and late arrival at a register's clock
+pin, measured from the clock pin's own arrival, at each corner and mode. The
+595 ps limit is held on the late arrival with the 5% derate. A tile's clock
+pin is taken at the first cell on its ``clk`` net, so that the top's and the
+tile's shares add up to the total. The sinks are every register, both clock
+pins of each SRAM and the reset synchronizers. The ``ctrl_clk`` figures
+(its mean against the ``clk`` mean, and its farthest sink) are reported
+without a limit of their own, since the flat timing of the crossing paths
+covers them.
 
 12. Size
 ========

@@ -10,9 +10,9 @@ Runs
 Each run that decided something has a record in this folder. The runs are
 listed in the following table, oldest first. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with scan flip-flops, clock gates, 5% derates and the
-setup uncertainty, on ideal clocks, since no run has reached the clock tree
-yet. Overflow and DRC count are empty until a run reaches global and
-detailed routing.
+setup uncertainty. Placement runs are on ideal clocks; later runs are on the
+built trees, and routed runs on extracted parasitics. Hold is at FF for
+runs with a tree. The DRC column counts the router's markers.
 
 .. table:: Table 1 Runs
 
@@ -25,9 +25,16 @@ detailed routing.
    top placement regions         4e69d25  placement     -312.9     -67,610     \-       \-        \-     interim tile model
    top placed timing             89cfd3d  placement     -66.4      -13,568     +8.3     \-        \-     860.2 x 286.7 um, 27,595 top cells
    top placed timing, rerun      89cfd3d  placement     -34.0      -6,561      +7.8     \-        \-     same outline
+   tile routed, run 1            37a755f  ECO, routed   +9.5       0           +11.7    0         0      sign-off FAIL (slew)
+   tile routed, run 2            a99cd3a  sign-off      +11.0      0           +11.3    0         0      SIGNOFF PASS
+   top placed, reset copies      694bd5e  placement     -42.9      -117        +8.8     \-        \-     27,933 top cells
+   top clock trees, trial 2      694bd5e  clock tree    -281.6     \-          -195.2   \-        \-     builder's macro tree
+   top clock trees, trial 4      694bd5e  clock tree    -162.9     \-          -94.2    \-        \-     tiles' own tree
    ============================  =======  ============  =========  ==========  =======  ========  =====  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
 ``tile_placed_timing.rst``, ``top_placement_regions.rst``,
-``top_placed_timing.rst``. Layout pictures:
-``ffe_tile_placed.png`` and ``ffe_top_placed.png``.
+``top_placed_timing.rst``, ``tile_routed.rst``, ``top_clock_tree.rst``,
+``top_routed.rst``. Layout pictures: ``ffe_tile_placed.png``,
+``ffe_tile_routed.png`` and ``ffe_top_placed.png``. The sign-off figures
+that ``signoff run --record`` keeps are in ``signoff.csv``.

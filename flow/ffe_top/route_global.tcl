@@ -13,8 +13,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 file mkdir $::env(BUILD_DIR)/reports
 set congestion $::env(BUILD_DIR)/reports/congestion.rpt
 
+# The first pass left overflow in single GCell columns over the tiles, where
+# the top's M7 straps take a whole GCell, on nets that the detailed router
+# can move a track aside. Global routing is therefore allowed to finish
+# with congestion, and the detailed router's markers are the measure.
 pin_access
-global_route -congestion_report_file $congestion -verbose
+global_route -congestion_report_file $congestion -verbose -allow_congestion -congestion_iterations 10
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -27,7 +31,7 @@ repair_design
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
 check_placement -verbose
 global_connect
