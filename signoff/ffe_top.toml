@@ -6,11 +6,11 @@
 include = "signoff/ffe_top.limits.toml"
 design  = "designs/ffe_top.json"
 
-[vars]
-tile_views = "build/ffe_tile/views"
-
 # ctrl_clk is clk divided by two upstream, in phase, and timed with it
 related_clocks = [["clk", "ctrl_clk"]]
+
+[vars]
+tile_views = "build/ffe_tile/views"
 
 [files]
 synth = "build/ffe_top/1_synth.v"
@@ -136,6 +136,23 @@ scheme = "other"
 from   = ["rst_n", "ctrl_rst_n"]
 modes  = ["shift"]
 reason = "resets are held inactive while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# OKAY (00) and SLVERR (10) are the only responses, so bit 0 stays low
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, both with bit 0 low"
+
+# Registers are word-addressed and at most 16 bits wide
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+          "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "address bits 1:0 are ignored and no register is wider than 16 bits"
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -24,58 +24,83 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed on
-their designed floorplans. Clock trees, routing, GDS, the full `signoff run`
-and the sign-off of either level are still to come.
+The tile (`ffe_tile`) is **signed off**: `signoff run signoff/ffe_tile.toml`
+gave SIGNOFF PASS in both modes on the routed tile (runs/tile_routed.rst).
+The top (`ffe_top`) is **not signed off**. Its first pass is routed to GDS
+(runs/top_routed.rst) and its full `signoff run` was started at the end of
+the session; the checks it reached and every miss stand in `signoff/pending`
+with their figures. DRC, LVS, IR drop and the levels check were not reached,
+and the flat clock-tree and flat timing scripts have not run on the routed
+top yet. The RTL is frozen
+at commit 694bd5e (see below).
 
 The targets against the measured results are given below. Each figure names
 the run and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 24 symbols per cycle | 24.000 | bench `workload` in `signoff run --only lock,design,bench`, commit 89cfd3d |
+| Throughput | 24 symbols per cycle | 24.000 | bench `workload`, tile sign-off run, commit a99cd3a |
 | Cursor latency, sample port to decision port | at most 14 cycles | 12 (cursor in tile 12) | same run |
-| Decision to tap update, farthest tile | at most 9 cycles | 5 in every tile | `scripts/update_latency.sh`, commit 89cfd3d |
-| Tile setup slack at SS, placed, ideal clock | within about 5% (-45 ps) | +23.9 ps | runs/tile_placed_timing.rst, commit e91a45a |
-| Top setup slack at SS, placed, ideal clock | within about 5% (-45 ps) | -34.0 ps (top cells 27,595 synthesized, over the 16,000 planned) | runs/top_placed_timing.rst, section 6, commit 89cfd3d |
-| Hold at FF | met | not run (no clock tree) | open |
-| Tile size | 27,000 cells planned | 22,418 placed cells (T = 1) | runs/first_synthesis.rst, runs/tile_placed_timing.rst |
-| SLVT share | at most 32% | tile 11.9% | runs/tile_placed_timing.rst |
-| Insertion delay 595 ps, skew 100 ps | | not run (no clock tree) | open |
-| Static IR drop 3% per rail | | not run (no routed grid) | open |
+| Decision to tap update, farthest tile | at most 9 cycles | 5 in every tile | `scripts/update_latency.sh`, commit 55faa75 |
+| Tile setup slack at SS, routed and extracted | met | +11.0 ps | tile sign-off, runs/tile_routed.rst |
+| Tile hold slack at FF | met | +11.3 ps | same run |
+| Tile clock insertion | at most 270 ps | 80 to 177 ps at SS (flow estimate on extraction) | runs/tile_routed.rst |
+| Tile power (workload) | | 16.21 mW | tile sign-off |
+| Tile static IR drop | 1% | passes sign-off's `ir` | tile sign-off |
+| Tile size | 27,000 cells planned | 22,440 synthesized | tile sign-off |
 | Tile outline 2:1, 58% start | | 102.6 x 51.3 um, 57.5% | runs/tile_placed_timing.rst |
+| SLVT share | at most 32% | tile 12.2% | scripts/layout_checks.sh on the CTS database |
+| Top setup slack at SS, routed | met | -494 ps, 1,068 of 16,950 endpoints | top sign-off `slack`, commit db68127 flow |
+| Top hold slack | met | -239 ps at SS, -250 ps at FF | same run |
+| Top router markers | 0 | 8,295 after two iterations | runs/top_routed.rst |
+| Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists |
+| Insertion 595 ps, skew 100 ps | | top register tree spreads over 385 ps at SS | runs/top_clock_tree.rst, open |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst |
-| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels; top no survivor, tile one (see below) | `signoff run --only mutants` in `make ci`, commit 416bc73 |
-| Coverage (90% lines and branches) | | PASS | `signoff run --only coverage` in `make ci`, commit 416bc73 |
+| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels | `signoff run --only mutants` in `make ci` |
+| Coverage (90% lines and branches) | | PASS | `signoff run --only coverage` in `make ci` |
 
-The figures in this table come from `--only` and `--early` runs and from the
-flow's own placed timing, which are no sign-off. Figures at the top rest on
-the tile's placed abstract and on the SRAM's typical-only view, so they are
-estimates.
+Figures at the top rest on the tile's timing model and on the SRAM's
+typical-only view (derated 10%), so they are estimates until the flat
+scripts below confirm them.
 
 Open, in the order they come next:
 
-- Scan chains are not stitched yet; both levels have their scan flip-flops,
-  and the top holds the tiles' `scan_out` pins at 0 by case analysis until
-  then.
-- Clock trees, routing, GDS, the tile's routed views, and the full `signoff
-  run` of both levels in both modes. Hold at FF, insertion delay and skew,
-  IR drop, DRC and LVS are therefore not measured. `signoff/pending` will
-  list the misses of that first full run.
-- The top's own logic synthesizes to 27,595 cells against the 16,000 planned
-  (slicer 11,585, search controller 7,465), within the 32,000 ceiling.
-- One register drives the synchronous reset of every top unit, and its tree
-  sets the worst top paths (-34.0 ps). A reset register in each unit is the
-  planned fix.
-- One tile mutant survives: the reset value of window row 2 of symbol 19
-  with bit 0 set. The wrong sample leaves the window by the third cycle after
-  a core reset, while every coefficient is still zero (a tap write accepted
-  after the reset lands about five cycles later), and bit 0 is not a sign
-  bit, so no port can see it. This rests on cycle arithmetic and a hand
-  mutant that passes every run; no proof tool decided it.
+- The top's global route ends with 133,042 of overflow on M6 over the tile
+  array, whose cause is not found yet, and the detailed router was stopped
+  after two iterations with 8,295 markers.
+- The top's register tree spreads over 385 ps at SS (178 to 563 ps), with
+  the north band (core registers, search) later than the south band
+  (column feet, FIFOs). The tiles' own tree and the ctrl_clk tree are
+  balanced to its mean within 10 ps, but the spread sets most of the top's
+  setup and hold misses, and timing repair at the top was left out after
+  neither setup nor hold repair finished a pass in ten minutes.
+- The top's own logic synthesizes to 27,933 cells against the 16,000
+  planned, within the 32,000 ceiling.
+- One tile mutant survives (the reset value of window row 2 of symbol 19,
+  bit 0), and one top mutant (the reset copy of column foot 0 held
+  inactive). Both rest on cycle arithmetic that no port can see them; no
+  proof tool decided either.
 - With SEARCH_DWELL below about the number of searched tiles, the search's
-  lowest-tile-first move can starve the higher tiles. The bench keeps the
-  dwell above that; the specification does not yet state a minimum.
+  lowest-tile-first move can starve the higher tiles. The specification does
+  not yet state a minimum.
+
+## RTL freeze
+
+The RTL is frozen at commit 694bd5e. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, given in its
+commit.
+
+## Sign-off
+
+`make signoff` rebuilds both levels from the checkout to GDS and then runs,
+whatever fails on the way: `signoff run` of the tile and of the top, the
+layout checks (`scripts/layout_checks.sh`: slices, Vt mix, utilization),
+the floorplan and scan checks on the final databases, the scan shift
+simulation through every chain of both levels (`scripts/scan_shift.sh`)
+and its faults, the flat clock-tree measurement (`scripts/clock_tree.sh`),
+flat timing (`scripts/flat_timing.sh`), the four-state reset check and the
+decision-to-update latency script. It runs outside CI and takes about three
+hours on 8 cores.
 
 ## Tools
 
@@ -90,15 +115,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci NUM_CORES=8
 
-On a clean checkout with 8 cores it took 16 minutes at commit 416bc73. It
-runs the reference model's tests, generates the bench vectors from the
-model, and runs `signoff run --only lock,design,bench`, `--only coverage` and
-`--only mutants` at both levels, the four-state reset check
-(`scripts/reset_check.sh`), the decision-to-update latency script
-(`scripts/update_latency.sh`), the tile's flow through global placement with
-its timing stage, floorplan check and `signoff run --early`, and the top's
-flow through global placement with its floorplan check and `signoff run
---early`.
+On a clean checkout with an empty HOME and 6 cores it took 16 minutes at
+commit c704ae5. It runs the reference model's tests, generates the bench
+vectors from the model, and runs `signoff run --only lock,design,bench`,
+`--only coverage` and `--only mutants` at both levels, the four-state reset
+check (`scripts/reset_check.sh`), the decision-to-update latency script
+(`scripts/update_latency.sh`), the tile's flow through placement with its
+timing stage, floorplan and scan check and `signoff run --early`, and the
+top's flow through placement on views of the placed tile (in
+`build/ffe_top_early`) with its floorplan and scan check and `signoff run
+--early`. Clock trees, routing and the full sign-off are left to `make
+signoff`.
 
 ## Layout of the repository
 
