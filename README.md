@@ -50,7 +50,7 @@ the run and the commit that made it.
 | Tile size | 27,000 cells planned | 22,440 synthesized | tile sign-off |
 | Tile outline 2:1, 58% start | | 102.6 x 51.3 um, 57.5% | runs/tile_placed_timing.rst |
 | SLVT share | at most 32% | tile 12.2% | scripts/layout_checks.sh on the CTS database |
-| Top setup slack at SS, routed | met | -494 ps, 1,068 of 16,950 endpoints | top sign-off `slack`, commit db68127 flow |
+| Top setup slack at SS, routed | met | -494 ps, 1,068 of 16,950 endpoints | top sign-off `slack`, flow of commit 1ef431a |
 | Top hold slack | met | -239 ps at SS, -250 ps at FF | same run |
 | Top router markers | 0 | 8,295 after two iterations | runs/top_routed.rst |
 | Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists |
