@@ -146,3 +146,20 @@ proc corner_slacks {} {
   }
   return $text
 }
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Decaps first, largest down, then plain fillers, in both flavors in use
+proc place_fill {} {
+  set cells {}
+  foreach vt {L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend cells ${name}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $cells
+  global_connect
+  check_placement -verbose
+}

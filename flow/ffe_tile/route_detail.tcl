@@ -18,15 +18,7 @@ detailed_route \
 # Fill
 # ----------------------------------------------------------------------------
 
-set fill_cells {}
-foreach vt {L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+place_fill
 
 check_antennas -report_file $::env(BUILD_DIR)/reports/antenna.rpt
 

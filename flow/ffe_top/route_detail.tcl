@@ -20,14 +20,6 @@ detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -verbose 1 -d
 # Fill
 # ----------------------------------------------------------------------------
 
-set fill_cells {}
-foreach vt {L SL} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${name}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+place_fill
 
 save_stage 5_2_route
