@@ -60,7 +60,7 @@ verify: model-test bench reset-check update-latency
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff-bench signoff-mutants signoff-coverage ci ci-checks
+.PHONY: signoff-bench signoff-mutants signoff-coverage ci ci-checks bump-check
 
 signoff-bench: vectors
 	$(SIGNOFF) run signoff/ffe_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_top_bench
@@ -77,7 +77,12 @@ signoff-coverage: vectors
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci-checks: model-test signoff-bench reset-check update-latency signoff-coverage signoff-mutants
+# The IR-drop sources in signoff/ffe_top.toml are the output of
+# scripts/bumps.py for the committed grid.
+bump-check:
+	python3 scripts/bumps.py --check
+
+ci-checks: bump-check model-test signoff-bench reset-check update-latency signoff-coverage signoff-mutants
 
 ci: ci-checks tile-ci top-ci
 	@echo "CI PASS"

@@ -57,7 +57,55 @@ model's mean insertion) meet the top's mean within 10 ps.
    hold WNS              -195.2       \-           -94.2
    ====================  ===========  ===========  ===========
 
-Trial 4 is the flow of record. Its register tree still spreads over
-385 ps, mostly between the north band (core registers, search) and the
-south band (feet, FIFOs), which the builder's H-tree reaches around the
-array's blockage. That spread is the open clock item of the top.
+Trial 4 left the register tree spread over 385 ps, mostly between the
+north band (core registers, search) and the south band (feet, FIFOs),
+which the builder's H-tree reaches around the array's blockage, and the
+tile pins spread from 177 to 301 ps.
+
+=====================================
+Run: top clock distribution (trial 5)
+=====================================
+
+Trial 5 replaces the builder's trunk with one built from the floorplan
+(``flow/ffe_top/clock_tree.tcl``), on the same placed top (commit 694bd5e's
+RTL, run-1 tile views):
+
+- Taps. The 3,114 registers of ``clk`` are split at the median of the
+  longer side into 53 zones of at most 240 registers within 150 um, each
+  with a tap; each tile's clock pin has a tap of its own beside the pin or
+  at the end of its channel, and each FIFO macro one for its two clock
+  pins (78 taps).
+- Trunk. A root buffer at the port feeds a hub under the array and, up
+  the middle channel, a hub over it. From each hub a spine runs east and
+  west along the array's edge, a stop every 110 um (14 stops), each a
+  through buffer and a local buffer. Zone taps hang on local buffers and
+  sit beside them; tile taps hang on through buffers. A tap joins the stop
+  with the least estimated arrival.
+- Zones. The tree builder fills in each zone below its tap
+  (``clock_tree_synthesis -clk_nets``), and ``ctrl_clk`` from its port.
+- Balance. BUFx2 delay buffers go ahead of each early tap until every
+  group's mean arrival (a tile's pin plus its model's 127.8 ps) meets the
+  latest group's, but no later than a tile pin at 270 ps.
+
+Two earlier forms were dropped on their figures: a bisection tree over the
+taps' centres crossed the array back and forth (taps 192 to 538 ps), and
+taps left at their zones loaded each spine stop with up to 230 fF (55 ps a
+hop). A tap at a stop 200 um from its tile put 78 ps of wire and 235 ps of
+slew ahead of the pin, so tile taps stay by their pins.
+
+.. table:: Table 2 Trial 5 at SS on placement estimates, ps
+
+   ======================================  ===================
+   Figure                                  Trial 5
+   ======================================  ===================
+   group means before balancing            154.1 to 407.3
+   tile pins before balancing              135.8 to 279.5
+   delay buffers                           481
+   group means after balancing             386.0 to 405.7
+   top registers and FIFO pins, after      376.4 to 410.9
+   ctrl_clk mean against clk, after        1.6 earlier
+   ======================================  ===================
+
+The C3 and north C0 tiles are the latest groups (tile pins 261 to 280 ps
+before balancing) and take no delay: the 270 ps ceiling holds the rest of
+the design at their level.

@@ -15,216 +15,120 @@ set_wire_rc -clock -layer M6
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# ----------------------------------------------------------------------------
-# FIFO clock pins off the tree
-# ----------------------------------------------------------------------------
-
-# The tree builder puts macros on a tree of their own, which clocks the
-# FIFO macros early against their own registers. Their clock pins are taken
-# off before the tree and hung on the register tree after it.
-set fifo_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
-    foreach pin {wclk rclk} {
-        set iterm [$inst findITerm $pin]
-        lappend fifo_pins [list $iterm [clock_port [$iterm getNet]]]
-        $iterm disconnect
-    }
-}
-
-# The builder's macro tree reached the tiles' clock pins at 566 ps, over
-# segments of 200 ps between buffers, and put the tiles' registers 350 ps
-# after the top's. The tiles get a tree of their own after the register
-# tree, built from the array's geometry.
-set tile_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ffe_tile"} continue
-    set iterm [$inst findITerm clk]
-    lappend tile_pins $iterm
-    $iterm disconnect
-}
+source flow/ffe_top/clock_tree.tcl
 
 # ----------------------------------------------------------------------------
-# Trees
+# Sinks off the port nets
 # ----------------------------------------------------------------------------
 
-# The register tree spans the whole die. With the tile's buffer spacing it
-# took ten levels and 450 to 670 ps, so the top's tree takes stronger
-# buffers 100 um apart.
-repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
-    -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-    -distance_between_buffers 100 \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-    -repair_clock_nets
-
-# ----------------------------------------------------------------------------
-# FIFO clock pins on the nearest leaf
-# ----------------------------------------------------------------------------
-
-proc leaf_drivers {} {
-    set drivers {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} continue
-        set flops 0
-        set others 0
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" &&
-                      [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                incr flops
-            } elseif {[$iterm isInputSignal]} {
-                incr others
-            }
-        }
-        if {$flops && !$others && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-            lappend drivers [list $net $driver]
-        }
-    }
-    return $drivers
-}
-
-set leaves [leaf_drivers]
-foreach entry $fifo_pins {
-    lassign $entry iterm port
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign $leaf net driver
-        if {[clock_port $net] ne $port} continue
-        lassign [$driver getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf of $port for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
-}
-
-# ----------------------------------------------------------------------------
-# Tile tree
-# ----------------------------------------------------------------------------
-
-# A buffer beside the clk pin feeds one buffer over the array's south edge
-# and one over its north edge. Each of those feeds a leaf buffer at every
-# column's channel, and each leaf drives the clock pins of the column's two
-# tiles on its side of the array. Detailed placement moves the buffers to
-# legal sites off the array's blockage.
-proc place_buffer {name master x y input} {
-    set block  [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    return $output
-}
-
-lassign [array_box] array_x0 array_y0 array_x1 array_y1
-set array_middle_x [expr {($array_x0 + $array_x1) / 2}]
-set array_middle_y [expr {($array_y0 + $array_y1) / 2}]
 set clock_net [[$block findBTerm clk] getNet]
 lassign [[$block findBTerm clk] getFirstPinLocation] found clock_x clock_y
-set row_height [expr {round(0.27 * $dbu)}]
 
-set tile_root [place_buffer tile_clk_root BUFx24_ASAP7_75t_SL $clock_x [expr {$clock_y + $row_height}] $clock_net]
-set sides [dict create \
-    south [place_buffer tile_clk_south BUFx24_ASAP7_75t_SL $array_middle_x [expr {$array_y0 - 2 * $row_height}] $tile_root] \
-    north [place_buffer tile_clk_north BUFx24_ASAP7_75t_SL $array_middle_x [expr {$array_y1 + $row_height}] $tile_root]]
-
-set leaves [dict create]
-foreach iterm $tile_pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set side [expr {$pin_y < $array_middle_y ? "south" : "north"}]
-    set column [expr {int(4.0 * ($pin_x - $array_x0) / ($array_x1 - $array_x0))}]
-    dict lappend leaves "$side $column" [list $iterm $pin_x]
-}
-dict for {key pins} $leaves {
-    lassign $key side column
-    set x [expr {([lindex $pins 0 1] + [lindex $pins end 1]) / 2}]
-    set y [expr {$side eq "south" ? $array_y0 - 2 * $row_height : $array_y1 + $row_height}]
-    set leaf [place_buffer tile_clk_${side}_$column BUFx16f_ASAP7_75t_SL $x $y [dict get $sides $side]]
-    foreach entry $pins {
-        [lindex $entry 0] connect $leaf
+set tile_pins {}
+set fifos {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "ffe_tile"} {
+        lappend tile_pins $iterm
+    } elseif {[$master getName] eq "fakeregfile_64x64"} {
+        dict lappend fifos [$iterm getInst] $iterm
+    } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
     }
-    puts "tile clock leaf $side $column: [llength $pins] tiles"
+    $iterm disconnect
 }
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    if {![dict exists $fifos $inst] || [llength [dict get $fifos $inst]] != 2} {
+        error "[$inst getName] has not both its clock pins on clk"
+    }
+}
+puts [format "clk: %d registers, %d tiles, %d FIFO macros" \
+    [llength $sinks] [llength $tile_pins] [dict size $fifos]]
 
 # ----------------------------------------------------------------------------
-# Tiles balanced to the top's registers
+# Taps
 # ----------------------------------------------------------------------------
 
-# A tile's registers sit the tile's own mean insertion after its clock pin,
-# which its timing model gives as the early and late clock-tree path.
-proc tile_insertion {} {
-    set text [read [open $::env(TILE_LIB)]]
-    regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> early
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> late
-    return [expr {($early + $late) / 2}]
+set taps {}
+set groups {}
+set zone_nets {}
+set index 0
+foreach zone [zones $sinks $zone_sinks [expr {$zone_span_um * $dbu}]] {
+    lassign [centre $zone] x y
+    set tap [clock_buffer clk_tap_$index $tap_buffer $x $y]
+    set net [[$tap findITerm Y] getNet]
+    foreach sink $zone { [lindex $sink 2] connect $net }
+    lappend zone_nets [$net getName]
+    lappend groups [list $tap [lmap sink $zone { iterm_name [lindex $sink 2] }] 0.0]
+    incr index
 }
+puts "clk: [llength $zone_nets] register zones"
 
-proc tile_pin_mean {pins corner} {
-    set total 0.0
-    foreach iterm $pins {
-        set pin [get_pins "[[$iterm getInst] getName]/clk"]
-        set vertex [lindex [[lindex $pin 0] vertices] 0]
-        set times [::clock_arrival::edges $vertex rise max]
-        set total [expr {$total + 1e12 * [dict get $times [list clk $corner rise]]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
-# Delay buffers go in ahead of the tile tree's root when the tiles'
-# registers come early, and ahead of the register tree's root when they
-# come late.
-set_propagated_clock [all_clocks]
-set clock_location [list [expr {double($clock_x) / $dbu}] [expr {double($clock_y) / $dbu}]]
-set per_buffer 20.0
 set internal [tile_insertion]
-set tile_delays 0
-set register_delays 0
-for {set round 0} {$round < 5} {incr round} {
-    estimate_parasitics -placement
-    set gap [expr {[mean_clock_arrival clk slow] - [tile_pin_mean $tile_pins slow] - $internal}]
-    puts [format "tile registers %.1f ps before the top's (%d tile, %d register delay buffers)" \
-        $gap $tile_delays $register_delays]
-    if {abs($gap) < 10} break
-    set count [expr {max(1, int(0.85 * abs($gap) / $per_buffer))}]
-    for {set index 0} {$index < $count} {incr index} {
-        if {$gap > 0} {
-            set root [[[$block findInst tile_clk_root] findITerm A] getNet]
-            set pins {}
-            foreach iterm [$root getITerms] {
-                if {[[$iterm getInst] getName] eq "tile_clk_root" || [string match tile_clk_delay_* [[$iterm getInst] getName]]} {
-                    if {[$iterm isInputSignal]} { lappend pins "[[$iterm getInst] getName]/A" }
-                }
-            }
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pins] -location $clock_location \
-                -buffer_name tile_clk_delay_$tile_delays -net_name tile_clk_delay_${tile_delays}_net
-            incr tile_delays
-        } else {
-            set pins {}
-            foreach iterm [$clock_net getITerms] {
-                set name [[$iterm getInst] getName]
-                if {[$iterm isInputSignal] && ![string match tile_clk_* $name]} { lappend pins "$name/[[$iterm getMTerm] getName]" }
-            }
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pins] -location $clock_location \
-                -buffer_name clk_delay_$register_delays -net_name clk_delay_${register_delays}_net
-            incr register_delays
-        }
-    }
+foreach iterm $tile_pins {
+    lassign [$iterm getAvgXY] found x y
+    set tap [clock_buffer [[$iterm getInst] getName]_clk_tap $tile_buffer $x $y]
+    $iterm connect [[$tap findITerm Y] getNet]
+    lappend groups [list $tap [list [iterm_name $iterm]] $internal]
 }
+
+dict for {inst pins} $fifos {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set tap [clock_buffer [$inst getName]_clk_tap $fifo_buffer $x $y]
+    foreach iterm $pins { $iterm connect [[$tap findITerm Y] getNet] }
+    lappend groups [list $tap [lmap iterm $pins { iterm_name $iterm }] 0.0]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and zone trees
+# ----------------------------------------------------------------------------
+
+set taps {}
+foreach group $groups {
+    lassign $group tap pins offset
+    lassign [$tap getLocation] x y
+    lappend taps [list $x $y [$tap findITerm A] [expr {$offset > 0 ? "tile" : "zone"}]]
+}
+set root [clock_buffer clk_root $trunk_buffer $clock_x [expr {$clock_y + round(0.27 * $dbu)}] $clock_net]
+set spine_buffers [build_spines $taps [[$root findITerm Y] getNet] $clock_x]
+puts "clk: [llength $taps] taps on $spine_buffers spine stops"
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# The builder fills in each zone below its tap, and ctrl_clk from its port.
+repair_clock_inverters
+clock_tree_synthesis -clk_nets [concat $zone_nets ctrl_clk] \
+    -root_buf $clock_root -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50
+foreach group $groups {
+    if {[lindex $group 2] == 0.0} { beside_driver [lindex $group 0] }
+}
+repair_clock_nets -max_wire_length 120
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+# The target is the latest group, but no later than a tile's clock pin at
+# 270 ps plus the tile's own insertion: the top's share of the insertion
+# budget is 280 ps to a tile's pin, and the C3 tiles' taps, the latest
+# groups, come within 10 ps of it unbuffered. A tile later than that stays
+# as it is.
+lassign [balance_groups clk $groups slow 10.0 [expr {270.0 + $internal}]] delays spread
+if {$spread > 40.0} {
+    error [format "clk groups spread over %.1f ps after balancing" $spread]
+}
+set register_pins [concat {*}[lmap group $groups { expr {[lindex $group 2] == 0.0 ? [lindex $group 1] : [continue]} }]]
+lassign [arrival_range clk $register_pins slow] first last
+puts [format "clk: %d delay buffers, top registers and FIFO pins %.1f to %.1f ps at the slow corner" \
+    $delays $first $last]
 
 # ----------------------------------------------------------------------------
 # ctrl_clk balanced to clk
@@ -286,10 +190,14 @@ read_checked_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 puts "before repair\n[corner_slacks]"
 
-# Timing repair is left out at the top for now. On this tree neither setup
-# nor hold repair finished its first pass in ten minutes, and most misses
-# come from the register tree's spread rather than from logic.
+# On the balanced tree, setup repair took the slow corner from -126 to
+# -55 ps in 100 passes (15 minutes on 4 threads) and then stalled on the
+# configuration paths from the north band to the column feet, and hold
+# repair met the fast corner with 2,126 buffers in 3 minutes. Setup is
+# repaired on the worst path only here, and again on routed estimates.
 repair_design
+repair_timing -setup -repair_tns 0 -max_passes 100
+repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

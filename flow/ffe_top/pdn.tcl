@@ -23,15 +23,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and the M5 and M6 mesh feed the standard cells. M7 joins M6 to the
 # M8 and M9 straps, which span the die and carry the supply from the bumps.
+# M8 and M9 carry no signals, so their straps are as wide as the layers
+# allow (2.0 um) at the least spacing for that width (1.0 um): each rail
+# covers a third of both layers. With 1.6 um straps at a 12 um pitch and M7
+# at 10.8 um, the first routed top dropped 4.2% on VDD and 7.0% on VSS,
+# against 2%. The bump plan in signoff/ffe_top.toml (scripts/bumps.py)
+# follows these straps.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 1.500
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 4.400 -pitch 12.00 -offset 3.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 4.400 -pitch 12.00 -offset 3.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.40  -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 3.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 3.000
 
 # Default V6 and V8 arrays break the deck's cut spacing, so both are given
 # a cut pitch.

@@ -10,11 +10,11 @@ load_top_stage 5_1_grt
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 file mkdir $::env(BUILD_DIR)/reports
-# The global route still ends with overflow over the tile array, where the
-# first pass left 46,000 markers a third of the way through its first
-# iteration. The router stops after its second iteration until that is solved,
-# so that the routed top reaches sign-off with its markers counted.
-detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -verbose 1 -droute_end_iter 1
+# The first routed top's router went from 157,324 markers to 8,295 in its
+# first two iterations (20 to 25 minutes each on 12 threads, 23 GB). The
+# iterations are bounded at 30, so that a run which stops converging still
+# ends with its markers counted.
+detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -verbose 1 -droute_end_iter 30
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -27,12 +27,23 @@ global_route -congestion_report_file $congestion -verbose -allow_congestion -con
 estimate_parasitics -global_routing
 puts "after global route\n[corner_slacks]"
 
-repair_design
+# Slew and capacitance get margins, since the first routed top had 486 pins
+# over the slew limit on long repair wires that the estimates had passed.
+# Setup is repaired on the worst paths only: a pass takes seconds at this
+# size and the remaining misses stall on the north-to-south configuration
+# paths. Hold is repaired at the fast corner, and antennas last.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 60
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
+check_placement -verbose
+global_connect
+
+repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
 

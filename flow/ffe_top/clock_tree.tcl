@@ -1,0 +1,296 @@
+# ============================================================================
+# clock_tree.tcl
+# Top clock distribution: zone taps, a bisection trunk and delay balance
+# ============================================================================
+#
+# The tree builder's own trunk over the whole die left the top's registers
+# 178 to 563 ps after the clk pin (runs/top_clock_tree.rst): it reaches the
+# north band around the tile array, and its repairs of long wires land on
+# some branches only. The top therefore builds its distribution in three
+# parts:
+#
+#   1. Taps. The registers are split into zones of at most ZONE_SINKS within
+#      ZONE_SPAN um, each driven by a tap buffer at its centre; each tile's
+#      clock pin and each FIFO macro's two clock pins get a tap of their own.
+#   2. Trunk. From a root buffer beside the port, two spines of buffers run
+#      along the tile array's long edges, and each tap hangs on the nearest
+#      spine buffer. A tree that split the taps by their centres crossed the
+#      array back and forth and spread the taps over 192 to 538 ps.
+#   3. Balance. The tree builder fills in each zone below its tap, and delay
+#      buffers go in ahead of every tap whose registers come early, until
+#      each group's mean arrival meets the latest group's.
+#
+# A tile's registers count at its clock pin plus the mean insertion that its
+# timing model states. Positions over the tile array, which has no rows, are
+# moved to the nearest edge outside it.
+
+set zone_sinks    240
+set zone_span_um  150.0
+set trunk_buffer  BUFx24_ASAP7_75t_SL
+set spine_pitch_um 110.0
+set tap_buffer    BUFx16f_ASAP7_75t_SL
+set tile_buffer   BUFx24_ASAP7_75t_SL
+set fifo_buffer   BUFx8_ASAP7_75t_SL
+set delay_buffer  BUFx2_ASAP7_75t_L
+
+proc dbu {} { return [[ord::get_db_tech] getDbUnitsPerMicron] }
+
+# A point of the core, moved off the tile array to its nearest edge
+proc outside_array {x y} {
+    lassign [array_box] x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        return [list $x $y]
+    }
+    set step [expr {round(0.54 * [dbu])}]
+    set moves [list \
+        [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] \
+        [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] \
+        [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
+    return [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2]
+}
+
+# A buffer at a point, its input on net (or open), its output on a new net
+proc clock_buffer {name master x y {input ""}} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [outside_array $x $y] x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    if {$input ne ""} { [$buffer findITerm A] connect $input }
+    [$buffer findITerm Y] connect $output
+    return $buffer
+}
+
+proc centre {points} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    set count [llength $points]
+    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+proc span {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Points {x y ...} split in two at the median of the longer side of their box
+proc halves {points} {
+    lassign [span $points] width height
+    set index [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -index $index $points]
+    set middle [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+# Sinks {x y iterm} split until each zone is small and close enough
+proc zones {sinks max_sinks max_span} {
+    lassign [span $sinks] width height
+    if {[llength $sinks] <= $max_sinks && max($width, $height) <= $max_span} {
+        return [list $sinks]
+    }
+    set found {}
+    foreach half [halves $sinks] {
+        lappend found {*}[zones $half $max_sinks $max_span]
+    }
+    return $found
+}
+
+# Two spines of buffers run along the tile array's long edges, one under it
+# in the south band and one over it in the north band, from a hub above the
+# root out to both ends, a buffer every spine_pitch um. The north hub is fed
+# straight up the middle channel. Each spine stop is a pair: a through buffer
+# that drives the wire to the next stop, and a local buffer beside it that
+# drives the zone taps. Zone taps move beside their local buffer, so each
+# drives the wire out to its own zone; with the taps left at their zones,
+# their wires loaded each stop with up to 230 fF and a hop took 55 ps.
+#
+# A tile's tap stays where it was put, beside the tile's clock pin or at the
+# end of the pin's channel, since a tap at a stop put 200 um of wire ahead
+# of the pin (78 ps and 235 ps of slew at SS). It hangs on a through buffer,
+# which its single input hardly loads.
+#
+# A tap joins the stop with the least estimated arrival at the slow corner,
+# from the placed tree's trial: a through buffer's output 85 ps after the
+# port in the south and 167 ps in the north, 35 ps more a hop and 35 ps
+# more at a local buffer, and the wire of L um out to the tap at
+# 0.2 L + 0.00105 L^2 ps.
+proc build_spines {taps root_net root_x} {
+    set block [ord::get_db_block]
+    lassign [array_box] x0 y0 x1 y1
+    set core [$block getCoreArea]
+    set row   [expr {round(0.27 * [dbu])}]
+    set pitch [expr {round($::spine_pitch_um * [dbu])}]
+    set reach [expr {round(20.0 * [dbu])}]
+    set stops {}
+    foreach side {south north} y [list [expr {$y0 - 2 * $row}] [expr {$y1 + $row}]] base {85.0 167.0} {
+        set hub [clock_buffer clk_${side}_hub $::trunk_buffer $root_x $y $root_net]
+        set local [clock_buffer clk_${side}_hub_local $::trunk_buffer $root_x $y [[$hub findITerm Y] getNet]]
+        lappend stops [list $root_x $y $hub through $base] [list $root_x $y $local local [expr {$base + 35.0}]]
+        foreach direction {west east} sign {-1 1} {
+            set previous $hub
+            for {set index 1} {1} {incr index} {
+                set x [expr {$root_x + $sign * $index * $pitch}]
+                if {$x < [$core xMin] + $reach || $x > [$core xMax] - $reach} break
+                set name clk_${side}_${direction}_$index
+                set through [clock_buffer $name $::trunk_buffer $x $y [[$previous findITerm Y] getNet]]
+                set local [clock_buffer ${name}_local $::trunk_buffer $x $y [[$through findITerm Y] getNet]]
+                set latency [expr {$base + 35.0 * $index}]
+                lappend stops [list $x $y $through through $latency] [list $x $y $local local [expr {$latency + 35.0}]]
+                set previous $through
+            }
+        }
+    }
+    foreach tap $taps {
+        lassign $tap x y iterm kind
+        set wanted [expr {$kind eq "tile" ? "through" : "local"}]
+        set best ""
+        foreach stop $stops {
+            lassign $stop stop_x stop_y driver role latency
+            if {$role ne $wanted} continue
+            set length [expr {double(abs($stop_x - $x) + abs($stop_y - $y)) / [dbu]}]
+            set cost [expr {$latency + 0.2 * $length + 0.00105 * $length * $length}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $driver
+                set best_cost $cost
+            }
+        }
+        $iterm connect [[$best findITerm Y] getNet]
+        if {$kind ne "tile"} { beside_driver [$iterm getInst] }
+    }
+    return [expr {[llength $stops] / 2}]
+}
+
+# A buffer moved beside the buffer that drives it, on the side away from
+# the array. The tree builder puts a driver that it finds at the centre of
+# its sinks, so the taps are moved back after it.
+proc beside_driver {inst} {
+    lassign [array_box] x0 y0 x1 y1
+    set row [expr {round(0.27 * [dbu])}]
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        $inst setLocation $x [expr {$y + ($y < $y0 ? -$row : $row)}]
+    }
+}
+
+# The mean arrival of a clock at pins {inst/pin ...}, midway between early
+# and late, in ps at a corner
+proc mean_arrival {clock pins corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    foreach name $pins {
+        set vertex [lindex [[get_pins $name] vertices] 0]
+        set times [::clock_arrival::at_vertex $vertex rise]
+        set total [expr {$total + 1e12 * [dict get $times $clock $corner]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Arrivals at pins {inst/pin ...}: min and max, in ps at a corner
+proc arrival_range {clock pins corner} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach name $pins {
+        set vertex [lindex [[get_pins $name] vertices] 0]
+        lappend times [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] $clock $corner]}]
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The tile's registers sit its mean insertion after its clock pin, which its
+# timing model gives as the early and late clock-tree path.
+proc tile_insertion {} {
+    set text [read [open $::env(TILE_LIB)]]
+    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> early] ||
+        ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> late]} {
+        error "no clock-tree path in $::env(TILE_LIB)"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Delay buffers ahead of each group's tap until every group's mean arrival
+# is within tolerance of the latest group's before balancing, or of ceiling
+# if that is earlier; groups later than the target stay as they are. Groups: {tap
+# pins offset}, where pins are the group's sinks and offset is added to their
+# mean. Each timing update takes a minute at this size, so each round aims
+# short of the gap by what the last round gained a buffer. The target stays
+# fixed: in a trial that chased the latest group, the latest rose 10 to 15 ps
+# a round, as groups that took no buffer came later once the others had
+# theirs. Returns the buffers added and the final spread in ps.
+proc balance_groups {clock groups corner tolerance ceiling} {
+    set per_buffer 20.0
+    set added 0
+    set last {}
+    for {set round 0} {$round < 5} {incr round} {
+        estimate_parasitics -placement
+        set means {}
+        foreach group $groups {
+            lassign $group tap pins offset
+            lappend means [expr {[mean_arrival $clock $pins $corner] + $offset}]
+        }
+        if {[llength $last]} {
+            set gain 0.0
+            set count 0
+            foreach mean $means before [lindex $last 0] step [lindex $last 1] {
+                if {!$step} continue
+                set gain [expr {$gain + $mean - $before}]
+                incr count $step
+            }
+            if {$count && $gain > 0} { set per_buffer [expr {$gain / $count}] }
+        }
+        if {$round == 0} {
+            set target [expr {min($ceiling, [tcl::mathfunc::max {*}$means])}]
+            foreach group $groups mean $means {
+                lassign [[lindex $group 0] getLocation] x y
+                lappend table [list [[lindex $group 0] getName] [expr {$x / [dbu]}] [expr {$y / [dbu]}] \
+                    [llength [lindex $group 1]] $mean]
+            }
+            foreach row [lsort -real -index 4 $table] {
+                puts [format "  %-34s at %6.1f %6.1f  %4d sinks  %6.1f ps" {*}$row]
+            }
+        }
+        set latest [tcl::mathfunc::max {*}$means]
+        set early [tcl::mathfunc::min {*}$means]
+        set ranked [lsort -real -index 1 [lmap group $groups mean $means { list [[lindex $group 0] getName] $mean }]]
+        puts [format "balance round %d: group means %.1f to %.1f ps against %.1f, %d delay buffers, %.1f ps a buffer" \
+            $round $early $latest $target $added $per_buffer]
+        puts "  latest: [join [lmap entry [lrange $ranked end-2 end] { format {%s %.1f} {*}$entry }] {, }]"
+        if {$target - $early < $tolerance} break
+        set steps {}
+        foreach group $groups mean $means {
+            set gap [expr {$target - $mean}]
+            # Large gaps are aimed 20% short; a small one takes a buffer
+            # only when that lands nearer the target than none does.
+            if {$gap > 3 * $per_buffer} {
+                set count [expr {int(round(0.8 * $gap / $per_buffer))}]
+            } else {
+                set count [expr {max(0, int(round($gap / $per_buffer - 0.2)))}]
+            }
+            lappend steps $count
+            set tap [lindex $group 0]
+            lassign [$tap getLocation] x y
+            set location [list [expr {double($x) / [dbu]}] [expr {double($y) / [dbu]}]]
+            for {set index 0} {$index < $count} {incr index} {
+                set name [$tap getName]_delay_$added
+                insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins [$tap getName]/A] \
+                    -location $location -buffer_name $name -net_name ${name}_net
+                incr added
+            }
+        }
+        set last [list $means $steps]
+    }
+    return [list $added [expr {$latest - $early}]]
+}
