@@ -9,14 +9,32 @@ load_top_stage_corners 4_cts
 
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# The south band carries the running sum from C2 to C1 (430 bits), the
+# sample rows and the FIFO cascade east and west over the FIFO macros, which
+# block M1 to M4, so M6 is its only horizontal layer over them. At 25% on M6
+# the global route overflowed by 131,000 there and put long segments on M2
+# (one 480 um net at 947 ps), and read -615 ps of setup. With M6 at its full
+# capacity and M4 at 10% it finished without overflow and read -289 ps.
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M4 0.10
 
 file mkdir $::env(BUILD_DIR)/reports
 set congestion $::env(BUILD_DIR)/reports/congestion.rpt
 
-# The first pass left overflow in single GCell columns over the tiles, where
-# the top's M7 straps take a whole GCell, on nets that the detailed router
-# can move a track aside. Global routing is therefore allowed to finish
-# with congestion, and the detailed router's markers are the measure.
+# Global routing may finish with congestion, so that the detailed router's
+# markers are the measure of what is left.
+# The tree builder gives each tree's root net a double-spacing rule, here
+# on 116 nets (one a zone). With them, the first global route of the
+# balanced tree ran 25 minutes, lifting the rule from one net a round. The
+# rule is taken off before routing; the nets stay on M5 to M7.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+}
+puts "non-default rule taken off $ndr_nets clock nets"
+
 pin_access
 global_route -congestion_report_file $congestion -verbose -allow_congestion -congestion_iterations 10
 

@@ -27,11 +27,14 @@ The specification is `doc/specification.rst`, the ports and registers are in
 The tile (`ffe_tile`) is **signed off**: `signoff run signoff/ffe_tile.toml`
 gave SIGNOFF PASS in both modes on the routed tile (runs/tile_routed.rst).
 The top (`ffe_top`) is **not signed off**. Its first pass is routed to GDS
-(runs/top_routed.rst) and its full `signoff run` was started at the end of
-the session; the checks it reached and every miss stand in `signoff/pending`
-with their figures. DRC, LVS, IR drop and the levels check were not reached,
-and the flat clock-tree and flat timing scripts have not run on the routed
-top yet. The RTL is frozen
+(runs/top_routed.rst) and its full `signoff run` reached every check but
+DRC and the levels check; each miss stands in `signoff/pending` with its
+figure. Since then the top's clock distribution is built from the
+floorplan and balanced (runs/top_clock_tree.rst), its M7 to M9 grid is
+widened for IR drop, and its global route finishes without overflow
+(commit cd7b8fa and later, runs/top_routed.rst); that database has not
+been detailed-routed or signed off yet. The flat clock-tree and flat
+timing scripts have not run on a routed top yet. The RTL is frozen
 at commit 694bd5e (see below).
 
 The targets against the measured results are given below. Each figure names
@@ -54,7 +57,8 @@ the run and the commit that made it.
 | Top hold slack | met | -239 ps at SS, -250 ps at FF | same run |
 | Top router markers | 0 | 8,295 after two iterations | runs/top_routed.rst |
 | Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists |
-| Insertion 595 ps, skew 100 ps | | top register tree spreads over 385 ps at SS | runs/top_clock_tree.rst, open |
+| Insertion 595 ps, skew 100 ps | | first routed top: register tree over 385 ps at SS; rebuilt tree: top registers 376 to 411 ps, tile pins at most 280 ps at SS on placement estimates | runs/top_clock_tree.rst (trial 5, commit cd7b8fa), not yet routed |
+| Top static IR drop | 2% per rail | 4.18% VDD, 7.04% VSS (first routed top) | top sign-off `ir`, flow of commit 1ef431a; grid widened since |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst |
 | Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels | `signoff run --only mutants` in `make ci` |
 | Coverage (90% lines and branches) | | PASS | `signoff run --only coverage` in `make ci` |
@@ -65,15 +69,21 @@ scripts below confirm them.
 
 Open, in the order they come next:
 
-- The top's global route ends with 133,042 of overflow on M6 over the tile
-  array, whose cause is not found yet, and the detailed router was stopped
-  after two iterations with 8,295 markers.
-- The top's register tree spreads over 385 ps at SS (178 to 563 ps), with
-  the north band (core registers, search) later than the south band
-  (column feet, FIFOs). The tiles' own tree and the ctrl_clk tree are
-  balanced to its mean within 10 ps, but the spread sets most of the top's
-  setup and hold misses, and timing repair at the top was left out after
-  neither setup nor hold repair finished a pass in ten minutes.
+- The rebuilt top (commit cd7b8fa and later) needs its detailed route,
+  final views, GDS and a full `signoff run`, then the flat clock-tree and
+  flat timing scripts. At global route it reads -210 ps of setup at SS and
+  -20.9 ps of hold at FF after repair (runs/top_routed.rst).
+- The south band is the top's routing bottleneck: over the FIFO macros M6
+  is its only horizontal layer, under the running sum from C2 to C1, the
+  sample rows and the FIFO cascade. The global route passes only with M6
+  at full capacity; a deeper south band would give the detailed router
+  room.
+- Long wires up the column channels, where no buffer can stand, leave 120
+  pins over the slew limit at global route and set the worst setup paths
+  (tile `tap_data` to the search controller). The `dec_valid` output is
+  gated by the core reset synchronizer across the die.
+- The C3 and north C0 tiles' clock pins come within 10 ps of the top's
+  280 ps share of the insertion budget on placement estimates.
 - The top's own logic synthesizes to 27,933 cells against the 16,000
   planned, within the 32,000 ceiling.
 - One tile mutant survives (the reset value of window row 2 of symbol 19,
