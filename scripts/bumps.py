@@ -13,19 +13,33 @@
 # (its centre row and STRAP_STEP um either side) on every strap of its rail
 # whose centre lies under the pad.
 #
-# The strap positions follow flow/ffe_top/pdn.tcl: M9 straps 2.0 um wide at
-# a 6.0 um pitch from the core's west edge, VSS centred at 3.0 um and VDD
-# at 6.0 um past it. Usage: scripts/bumps.py [--check]
+# The straps are read from the M9 add_pdn_stripe line of
+# flow/ffe_top/pdn.tcl: pdngen centres the first VSS strap at the offset
+# from the core's west edge and the first VDD strap one width and spacing
+# past it (5.16 and 8.16 um in the grid of commit cd7b8fa), then repeats
+# both at the pitch. Usage: scripts/bumps.py [--check]
 
 import re
 import sys
 
+PDN = "flow/ffe_top/pdn.tcl"
+STRIPE = re.compile(r"add_pdn_stripe\s+-grid core\s+-layer M9\s+-width (\S+)\s+-spacing (\S+)"
+                    r"\s+-pitch (\S+)\s+-offset (\S+)")
+
+
+def m9_straps():
+    found = STRIPE.findall(open(PDN).read())
+    if len(found) != 1:
+        raise SystemExit(f"bumps.py: {len(found)} M9 stripe lines in {PDN}, expected one")
+    width, spacing, pitch, offset = (float(value) for value in found[0])
+    return pitch, {"VSS": CORE_X0 + offset, "VDD": CORE_X0 + offset + width + spacing}
+
+
 DIE_W, DIE_H = 860.22, 286.74
 CORE_X0 = 2.16
-STRAP_PITCH = 6.0
-STRAP_CENTRE = {"VSS": CORE_X0 + 3.0, "VDD": CORE_X0 + 6.0}
+STRAP_PITCH, STRAP_CENTRE = m9_straps()
 PITCH_X, PITCH_Y = 48.0, 50.0
-FIRST_X = {"VDD": CORE_X0 + 6.0 + 3 * STRAP_PITCH, "VSS": CORE_X0 + 3.0 + 7 * STRAP_PITCH}
+FIRST_X = {"VDD": STRAP_CENTRE["VDD"] + 3 * STRAP_PITCH, "VSS": STRAP_CENTRE["VSS"] + 7 * STRAP_PITCH}
 FIRST_Y = 25.0
 PAD = 16.0
 STRAP_STEP = 6.0

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_tree.tcl
-# Top clock distribution: zone taps, a bisection trunk and delay balance
+# Top clock distribution: zone taps, two spines and delay balance
 # ============================================================================
 #
 # The tree builder's own trunk over the whole die left the top's registers
@@ -182,27 +182,25 @@ proc beside_driver {inst} {
     }
 }
 
-# The mean arrival of a clock at pins {inst/pin ...}, midway between early
-# and late, in ps at a corner
-proc mean_arrival {clock pins corner} {
-    sta::worst_slack_cmd max
-    set total 0.0
-    foreach name $pins {
-        set vertex [lindex [[get_pins $name] vertices] 0]
-        set times [::clock_arrival::at_vertex $vertex rise]
-        set total [expr {$total + 1e12 * [dict get $times $clock $corner]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
-# Arrivals at pins {inst/pin ...}: min and max, in ps at a corner
-proc arrival_range {clock pins corner} {
+# Arrivals of a clock at pins {inst/pin ...}, midway between early and
+# late, in ps at a corner
+proc arrivals {clock pins corner} {
     sta::worst_slack_cmd max
     set times {}
     foreach name $pins {
         set vertex [lindex [[get_pins $name] vertices] 0]
         lappend times [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] $clock $corner]}]
     }
+    return $times
+}
+
+proc mean_arrival {clock pins corner} {
+    set times [arrivals $clock $pins $corner]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc arrival_range {clock pins corner} {
+    set times [arrivals $clock $pins $corner]
     return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 

@@ -53,7 +53,6 @@ puts [format "clk: %d registers, %d tiles, %d FIFO macros" \
 # Taps
 # ----------------------------------------------------------------------------
 
-set taps {}
 set groups {}
 set zone_nets {}
 set index 0

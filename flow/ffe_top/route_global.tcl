@@ -21,8 +21,6 @@ set_global_routing_layer_adjustment M4 0.10
 file mkdir $::env(BUILD_DIR)/reports
 set congestion $::env(BUILD_DIR)/reports/congestion.rpt
 
-# Global routing may finish with congestion, so that the detailed router's
-# markers are the measure of what is left.
 # The tree builder gives each tree's root net a double-spacing rule, here
 # on 116 nets (one a zone). With them, the first global route of the
 # balanced tree ran 25 minutes, lifting the rule from one net a round. The
@@ -35,6 +33,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "non-default rule taken off $ndr_nets clock nets"
 
+# Global routing may finish with congestion, so that the detailed router's
+# markers are the measure of what is left.
 pin_access
 global_route -congestion_report_file $congestion -verbose -allow_congestion -congestion_iterations 10
 
