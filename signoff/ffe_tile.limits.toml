@@ -23,3 +23,7 @@ ir_drop_pct = 1.0                  # tile share of the 3% per rail; the top hold
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]                           # 2:1 outline at 58% starting utilization of the frozen tile (102.6 x 51.3 um)
+figure = "die_area_um2"
+max = 5300

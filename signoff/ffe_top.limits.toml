@@ -70,3 +70,7 @@ min = 24.0
 [[goal]]                           # sample port to decision port, cursor cluster
 figure = "bench_cursor_latency_cycles"
 max = 14
+
+[[goal]]                           # 3:1 outline around the tile array with channels of at most 12 um (860.2 x 286.7 um)
+figure = "die_area_um2"
+max = 250000
