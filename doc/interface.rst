@@ -117,30 +117,32 @@ write and read as zero.
 
 .. table:: Table 3.1 Register map
 
-   ==============  ===============  ======  =====  =========  ===================================
-   Address         Name             Side    Type   Reset      Description
-   ==============  ===============  ======  =====  =========  ===================================
-   0x000           ID               ctrl    RO     0x464645T  0x46464500 + T
-   0x004           TILE_ENABLE      ctrl    RW     0          bit i enables tile i
-   0x008           ADAPT_ENABLE     ctrl    RW     0          bit i enables adaptation in tile i
-   0x00C           MU               ctrl    RW     4          bits 2:0, LMS step shift
-   0x010           LEVEL            ctrl    RW     256        bits 13:0, level A
-   0x014           SOFT_SHIFT       ctrl    RW     4          bits 3:0, soft value shift
-   0x018           SEARCH_ENABLE    ctrl    RW     0          bit k searches cluster Ck
-   0x01C           SEARCH_THRESHOLD ctrl    RW     4          bits 5:0, strong coefficient
-                                                              magnitude
-   0x020           SEARCH_DWELL     ctrl    RW     1024       bits 15:0, cycles weak before a
-                                                              move
-   0x040           STATUS           core    mixed  0          see table 3.2
-   0x044 + 4(k-1)  DELAYk, k=1..3   core    RW     1, 2, 3    bits 7:0, cluster k total delay
-                                                              in rows
-   0x050 + 4(k-1)  DEPTHk, k=1..3   core    RO     1          bits 5:0, FIFO k depth
-   0x05C           TAP_CLEAR        core    WO     \-         bit i clears every tap of tile i;
-                                                              reads zero
-   0x080 + 4i      OFFSETi, i=0..15 core    RW     see text   bits 6:0, rotator offset of tile i
-   0x100 + 16i     TAPi_t,          core    RW     0          bits 15:0, accumulator; read
-   + 4t            t=0..T-1                                   sign-extended to 32 bits
-   ==============  ===============  ======  =====  =========  ===================================
+   ==============  ================  ======  =====  =========  ===================================
+   Address         Name              Side    Type   Reset      Description
+   ==============  ================  ======  =====  =========  ===================================
+   0x000           ID                ctrl    RO     0x464645T  0x46464500 + T
+   0x004           TILE_ENABLE       ctrl    RW     0          bit i enables tile i
+   0x008           ADAPT_ENABLE      ctrl    RW     0          bit i enables adaptation in tile i
+   0x00C           MU                ctrl    RW     4          bits 2:0, LMS step shift
+   0x010           LEVEL             ctrl    RW     256        bits 13:0, level A
+   0x014           SOFT_SHIFT        ctrl    RW     4          bits 3:0, soft value shift
+   0x018           SEARCH_ENABLE     ctrl    RW     0          bit k searches cluster Ck
+   0x01C           SEARCH_THRESHOLD  ctrl    RW     4          bits 5:0, strong coefficient
+                                                               magnitude
+   0x020           SEARCH_DWELL      ctrl    RW     1024       bits 15:0, cycles weak before a
+                                                               move, at least 4c - 1 for c
+                                                               searched clusters (specification
+                                                               6.6)
+   0x040           STATUS            core    mixed  0          see table 3.2
+   0x044 + 4(k-1)  DELAYk, k=1..3    core    RW     1, 2, 3    bits 7:0, cluster k total delay
+                                                               in rows
+   0x050 + 4(k-1)  DEPTHk, k=1..3    core    RO     1          bits 5:0, FIFO k depth
+   0x05C           TAP_CLEAR         core    WO     \-         bit i clears every tap of tile i;
+                                                               reads zero
+   0x080 + 4i      OFFSETi, i=0..15  core    RW     see text   bits 6:0, rotator offset of tile i
+   0x100 + 16i     TAPi_t,           core    RW     0          bits 15:0, accumulator; read
+   + 4t            t=0..T-1                                    sign-extended to 32 bits
+   ==============  ================  ======  =====  =========  ===================================
 
 Tile i is the tile at chain position i, so tiles 0 to 3 are C3, 4 to 7 C2,
 8 to 11 C1 and 12 to 15 C0. OFFSETi resets to 97 - T - 24 g - g T with

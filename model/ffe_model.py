@@ -214,6 +214,11 @@ class FfeModel:
     def slot_offset(self, tile, slot):
         return 97 - self.taps - 24 * (tile % 4) - slot * self.taps
 
+    def search_dwell_minimum(self, search_enable=None):
+        if search_enable is None:
+            search_enable = self.search_enable
+        return max(4 * bin(search_enable & 0xF).count('1') - 1, 0)
+
     def tap_delay(self, tile, offset, tap):
         depths = self.depths
         row_delay = [0, depths[0] + 2, depths[0] + depths[1] + 4,
@@ -241,6 +246,9 @@ class FfeModel:
 
     def slot(self, i):
         return int(self.slots[i])
+
+    def expired(self):
+        return [int(i) for i in np.flatnonzero(self._expired_tiles())]
 
     def status(self):
         value = 0
@@ -649,7 +657,7 @@ class FfeModel:
         if cycle % 2 == 0 and self.request is not None:
             self._software_write(self.request, pending, touched)
         elif self.search_enable:
-            self._search(searched, searched_tiles, pending, touched)
+            self._search(searched, pending, touched)
 
         # strong, dwell and visited registers
         self.strong = strong
@@ -735,13 +743,17 @@ class FfeModel:
         first = 4 * (3 - k)
         return range(first, first + 4)
 
+    def _expired_tiles(self):
+        searched = ((self.search_enable >> self.cluster) & 1).astype(bool)
+        return searched & ~self.strong & (self.dwell == self.search_dwell)
+
     def _step_refused(self, k):
         depth_index = k - 1
         if self.depths[depth_index] == 63:
             return True
         return k < 3 and self.depths[depth_index + 1] == 1
 
-    def _search(self, searched, searched_tiles, pending, touched):
+    def _search(self, searched, pending, touched):
         weak = ~self.strong
         ready = [searched[k] and self.visited[k] == self.full_slots
                  and all(weak[i] for i in self._cluster_tiles(k))
@@ -775,8 +787,9 @@ class FfeModel:
                     self.visited[k] = 0
                     return
 
-        # move
-        expired = searched_tiles & weak & (self.dwell == self.search_dwell)
+        # Move. SEARCH_DWELL is not clamped, so below 4c - 1 for c searched
+        # clusters the lowest-numbered tiles can take every move.
+        expired = self._expired_tiles()
         if np.count_nonzero(expired):
             tile = int(np.flatnonzero(expired)[0])
             k = int(self.cluster[tile])

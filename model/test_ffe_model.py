@@ -880,6 +880,40 @@ class SearchTest(unittest.TestCase):
         bench.step()
         self.assertEqual(tuple(bench.model.slots[8:12]), (5, 7, 2, 0))
 
+    def test_dwell_minimum(self):
+        # At the reset delays C1 and C2 refuse their steps, and with C3 left
+        # out no restart can come, so nothing but moves clears a counter.
+        enable = 0b0111
+        tiles = range(4, 16)
+        minimum = FfeModel(TAPS).search_dwell_minimum(enable)
+        self.assertEqual(minimum, 11)
+        self.assertEqual(FfeModel(TAPS).search_dwell_minimum(0b1111), 15)
+        for dwell in (minimum, minimum - 1):
+            bench = Bench()
+            bench.reset()
+            bench.write(ADDRESS_SEARCH_DWELL, dwell)
+            bench.watch = lambda model: (tuple(model.slots), model.expired())
+            handshake, _ = bench.write(ADDRESS_SEARCH_ENABLE, enable)
+            first = handshake + 4 + dwell
+            last = first + 40 * (dwell + 1)
+            bench.step(last + 2 - bench.model.edge)
+
+            moves = {tile: [] for tile in tiles}
+            for edge in range(first - 4, last):
+                before, after = bench.trace[edge][0], bench.trace[edge + 1][0]
+                for tile in tiles:
+                    if before[tile] != after[tile]:
+                        moves[tile].append(edge)
+
+            # Round robin in tile order, each tile again dwell + 1 cycles on
+            served = tiles if dwell == minimum else range(4, 15)
+            for tile in served:
+                self.assertEqual(moves[tile], list(range(first + tile - 4, last, dwell + 1)),
+                                 (dwell, tile))
+            if dwell < minimum:
+                self.assertEqual(moves[15], [])
+                self.assertTrue(all(15 in bench.trace[edge][1] for edge in range(first, last)))
+
     def test_restart_at_end_of_range(self):
         bench = Bench()
         bench.reset()
