@@ -46,7 +46,7 @@ endef
 
 .PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-slices \
 	tile-place tile-timing tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-check tile-early tile-image \
-	tile-sizes tile-ci tile-clean
+	tile-sizes tile-ci tile-clean slice-check slice-check-faults
 
 tile-synth:     $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_1_floorplan.odb
@@ -196,6 +196,40 @@ tile-check: $(TILE_BUILD)/3_2_place_timed.odb
 
 tile-early: $(TILE_BUILD)/3_2_place_timed.odb
 	$(SIGNOFF) run signoff/ffe_tile.toml -j $(NUM_CORES) --early $(TILE_BUILD)/3_2_place_timed.odb --out build/signoff/ffe_tile.early
+
+# ----------------------------------------------------------------------------
+# Slice check
+# ----------------------------------------------------------------------------
+
+# Any tile database can be given. The check only reads it.
+SLICE_ODB       ?= $(TILE_BUILD)/6_final.odb
+SLICE_FAULTS    := $(basename $(notdir $(wildcard tests/faults/slice_*.tcl)))
+SLICE_FAULT_DIR := build/slice_check/faults
+
+slice-check: $(SLICE_ODB)
+	scripts/slice_check.sh $(SLICE_ODB)
+
+# Each fault writes a copy of the database and must fail the check with its
+# moved register listed out of its slice
+slice-check-faults: $(SLICE_ODB)
+	@mkdir -p $(SLICE_FAULT_DIR)
+	@for fault in $(SLICE_FAULTS); do \
+		copy=$(SLICE_FAULT_DIR)/$$fault.odb; \
+		moved=$(SLICE_FAULT_DIR)/$$fault.register; \
+		rm -f $$copy $$moved; \
+		CHECK_ODB=$(SLICE_ODB) FAULT_ODB=$$copy FAULT_REGISTER=$$moved \
+			openroad -exit -no_init -threads 2 tests/faults/$$fault.tcl > $(SLICE_FAULT_DIR)/$$fault.edit.log 2>&1 \
+			|| { echo "$$fault: fault not applied, see $(SLICE_FAULT_DIR)/$$fault.edit.log"; exit 1; }; \
+		register=$$(cat $$moved); \
+		[ -n "$$register" ] || { echo "$$fault: no register moved"; exit 1; }; \
+		if SLICE_CHECK_DIR=$(SLICE_FAULT_DIR) scripts/slice_check.sh $$copy > $(SLICE_FAULT_DIR)/$$fault.out 2>&1; then \
+			echo "$$fault: not detected"; exit 1; fi; \
+		grep -E '^(FAIL|SLICE CHECK FAIL)' $(SLICE_FAULT_DIR)/$$fault.rpt; \
+		grep -qE '^FAIL +placement' $(SLICE_FAULT_DIR)/$$fault.rpt \
+			&& grep -qF -- "  $$register " $(SLICE_FAULT_DIR)/$$fault.rpt \
+			|| { echo "$$fault: failed without $$register out of its slice"; exit 1; }; \
+		echo "$$fault: detected, $$register out of its slice"; \
+	done
 
 # A palette of 16 colours keeps the picture small enough for the repository
 tile-image: $(TILE_BUILD)/6_final.odb
@@ -416,8 +450,90 @@ flat-timing: $(FLAT_INPUTS)
 # Every sign-off run and script, however many fail, then one verdict
 signoff:
 	@failed=""; \
-	for target in signoff-tile signoff-top layout-checks final-checks scan-shift scan-shift-faults \
+	for target in signoff-tile signoff-top layout-checks final-checks slice-check slice-check-faults \
+			scan-shift scan-shift-faults \
 			clock-tree flat-timing reset-check update-latency; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEW_ROOT    := build/views
+VIEW_TILE    := $(VIEW_ROOT)/ffe_tile
+VIEW_TOP     := $(VIEW_ROOT)/ffe_top
+VIEW_LOGS    := $(VIEW_ROOT)/logs
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := flow func shift
+VIEW_FILES   := $(foreach level,ffe_tile ffe_top, \
+	$(addprefix $(VIEW_ROOT)/$(level)/$(level), .gds .lef .v _physical.v .spef \
+		$(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc)))
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+define copy_view
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+# view_session ENVIRONMENT LOG SCRIPT
+define view_session
+	@mkdir -p $(VIEW_LOGS)
+	$(1) $(TIME) $(OPENROAD) $(3) 2>&1 | tee $(VIEW_LOGS)/$(2).log; exit $${PIPESTATUS[0]}
+endef
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+$(VIEW_TILE)/ffe_tile.gds: $(TILE_BUILD)/6_final.gds
+	$(copy_view)
+
+$(VIEW_TILE)/ffe_tile.spef: $(TILE_BUILD)/6_final.spef
+	$(copy_view)
+
+# The abstract and the timing models are those the top is built on
+$(VIEW_TILE)/ffe_tile.lef: $(TILE_BUILD)/views/ffe_tile.lef
+	$(copy_view)
+
+$(VIEW_TILE)/ffe_tile_%.lib: $(TILE_BUILD)/views/ffe_tile_%.lib
+	$(copy_view)
+
+$(VIEW_TILE)/ffe_tile.v $(VIEW_TILE)/ffe_tile_physical.v &: $(TILE_BUILD)/6_final.odb flow/common/views_netlist.tcl
+	$(call view_session,BUILD_DIR=$(TILE_BUILD) VIEW_DIR=$(VIEW_TILE),ffe_tile_netlist,flow/common/views_netlist.tcl)
+
+$(VIEW_TILE)/ffe_tile_%.sdc: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/common/views_sdc.tcl $(TILE_SETUP)
+	$(call view_session,$(TILE_ENV) VIEW_DIR=$(VIEW_TILE) VIEW_MODE=$*,ffe_tile_$*,flow/common/views_sdc.tcl)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+VIEW_TOP_SETUP := flow/common/asap7.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/ffe_top.sdc
+VIEW_TOP_ENV   := BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_FLOW)/ffe_top.sdc VIEW_DIR=$(VIEW_TOP)
+VIEW_TOP_LIBS  := $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib $(VIEW_TILE)/ffe_tile_slow.lib
+
+$(VIEW_TOP)/ffe_top.gds: $(TOP_BUILD)/6_final.gds
+	$(copy_view)
+
+$(VIEW_TOP)/ffe_top.spef: $(TOP_BUILD)/6_final.spef
+	$(copy_view)
+
+# The M8 straps join the M9 pins in the abstract, whose layers are checked
+$(VIEW_TOP)/ffe_top.lef: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/abstract.tcl
+	$(call view_session,BUILD_DIR=$(TOP_BUILD) VIEW_DIR=$(VIEW_TOP),ffe_top_abstract,$(TOP_FLOW)/abstract.tcl)
+
+$(VIEW_TOP)/ffe_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
+		$(VIEW_TILE)/ffe_tile_%.lib $(TOP_FLOW)/views.tcl $(VIEW_TOP_SETUP)
+	$(call view_session,$(VIEW_TOP_ENV) TILE_VIEWS=$(VIEW_TILE) VIEW_CORNER=$*,ffe_top_$*,$(TOP_FLOW)/views.tcl)
+
+$(VIEW_TOP)/ffe_top.v $(VIEW_TOP)/ffe_top_physical.v &: $(TOP_BUILD)/6_final.odb flow/common/views_netlist.tcl
+	$(call view_session,BUILD_DIR=$(TOP_BUILD) VIEW_DIR=$(VIEW_TOP),ffe_top_netlist,flow/common/views_netlist.tcl)
+
+$(VIEW_TOP)/ffe_top_%.sdc: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(VIEW_TOP_LIBS) \
+		flow/common/views_sdc.tcl $(VIEW_TOP_SETUP)
+	$(call view_session,$(VIEW_TOP_ENV) VIEW_MODE=$* VIEW_LIBERTY="$(VIEW_TOP_LIBS)",ffe_top_$*,flow/common/views_sdc.tcl)

@@ -188,3 +188,64 @@ signoff`.
 | `scripts/` | the project's own checks |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, interface and design review |
+
+## Hand-off views
+
+`make views` writes the hand-off views of both levels under `build/views/`
+from their final databases (`build/ffe_tile/6_final.*` and
+`build/ffe_top/6_final.*`), which it builds first if they are out of date.
+Every OpenROAD session loads one corner or one mode, and its log is kept in
+`build/views/logs/`. With `NUM_CORES=4` the whole target took about three
+and a half minutes, and no session needed more than 1.5 GB.
+
+The views of each level are given in the following table, where LEVEL is
+`ffe_tile` or `ffe_top`.
+
+| View | File in `build/views/LEVEL/` | Source |
+|---|---|---|
+| GDS | `LEVEL.gds` | copy of `6_final.gds` |
+| LEF abstract | `LEVEL.lef` | tile: `flow/ffe_tile/views.tcl` (the abstract the top is built on); top: `flow/ffe_top/abstract.tcl` |
+| Liberty at SS, TT and FF | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `write_timing_model`, one session per corner: `flow/ffe_tile/views.tcl`, `flow/ffe_top/views.tcl` |
+| Netlist | `LEVEL.v` | `flow/common/views_netlist.tcl`, without fillers, decaps and well taps |
+| Physical netlist | `LEVEL_physical.v` | the same script, every cell, with VDD and VSS |
+| Parasitics | `LEVEL.spef` | copy of `6_final.spef` |
+| Constraints | `LEVEL_flow.sdc`, `LEVEL_func.sdc`, `LEVEL_shift.sdc` | `write_sdc` in `flow/common/views_sdc.tcl`, one session per mode |
+
+The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
+0.70 V and 25 C, FF at 0.77 V and 0 C. The kit's extraction rules
+(`rcx_patterns.rules`) hold one corner only, so each level has a single SPEF
+of nominal RC, and the timing models of all three corners are built on it.
+
+The modes of the SDC files are given in the following table. Each file is
+written from the extracted layout, so that every port budget refers to the
+register nearest the mean clock arrival at the SS corner.
+
+| Mode | Period (`clk`) | `scan_en` |
+|---|---|---|
+| `flow` | 889 ps | free, as in the implementation flow |
+| `func` | 889 ps | held at 0 |
+| `shift` | 5,000 ps | held at 1 |
+
+The timing models are written in the `flow` mode, so they time both the
+functional and the shift paths at 889 ps. Each is written without the SDC's
+driving cells, which `write_timing_model` would add to every arc of the clock
+pins, and without the 5% OCV derate, which the parent applies. The top's
+model reads the tile's model of the same corner. The FIFO macro has only a
+typical view, derated by 10% at every corner, so the top's models are
+estimates. The `min_clock_tree_path` and `max_clock_tree_path` values of the
+top's `clk` end at the tiles' clock pins and leave out the tile's own
+insertion, which the tile's model gives. The setup, hold and clock-to-output
+arcs include it.
+
+The top's abstract has its signal pins on M4 (west and east edges) and M5
+(north and south edges), its supply pins on M8 and M9, and obstructions
+over the whole die on M1 to M9. The power grid stage names its M8 and M9
+straps as supply pins. `flow/ffe_top/abstract.tcl` reads the abstract back
+and stops with an error if a signal pin lies above M7, if the supply pins are
+not on M8 and M9, or if any of M1 to M7 has no obstruction. The layers found
+are written to `build/views/reports/ffe_top_abstract.rpt`. The tile's
+abstract has its signal pins on M4 and M5, its supply pins on M6 and
+obstructions on M1 to M6.
+
+The top's GDS contains the tile's layout, and the FIFO macro, which has no
+layout in the kit, is an empty cell.
