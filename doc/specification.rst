@@ -385,12 +385,12 @@ In every cycle n the controller registers, for each tile, whether any of its
 coefficients (computed from ``tap_data``) has a magnitude of at least
 ``SEARCH_THRESHOLD``. A tile is strong while that register is set, and weak
 otherwise. Its dwell counter counts the cycles for which it has been weak, up
-to ``SEARCH_DWELL``, by loading min(count + 1, SEARCH_DWELL) at every edge. The counter loads zero at edge n + 1 when, in cycle n, the tile is strong,
+to ``SEARCH_DWELL``, by loading min(count + 1, SEARCH_DWELL) at every edge.
+The counter loads zero at edge n + 1 when, in cycle n, the tile is strong,
 its cluster is not searched, or the tile is moved, has its taps cleared (by a
 move, a step, a restart or TAP_CLEAR), takes a TAPi_t write, or takes an
 accepted OFFSETi write. A refused OFFSETi write and a DELAYk change do not
-restart it. A weak tile whose counter equals
-``SEARCH_DWELL`` has expired.
+restart it. A weak tile whose counter equals ``SEARCH_DWELL`` has expired.
 
 In each cycle the controller takes at most one action, chosen in the order
 below. It takes none in a cycle in which the core acts on a software request
@@ -424,6 +424,32 @@ Actions take effect at edge n + 1, at the same point as a software write
 (6.7), and clearing a visited set or a slot at that edge affects the choice
 in cycle n + 1. While ``SEARCH_ENABLE`` bit k is low, cluster k's visited
 slots are held clear.
+
+Because a move always goes to the lowest-numbered expired tile,
+``SEARCH_DWELL`` must be at least 4c - 1, where c is the number of bits set
+in ``SEARCH_ENABLE``. With every cluster searched the minimum is 15. A moved
+tile expires again SEARCH_DWELL + 1 cycles after its move at the earliest.
+At the minimum or above, each of the other searched tiles can therefore move
+at most once in any 4c consecutive cycles, and a tile that has expired in
+cycle n is moved by cycle n + 4c - 1 when no core-side write, step or restart
+falls in those cycles. When all 4c tiles are weak and expire together, the
+moves go round them in tile order and each tile moves every SEARCH_DWELL + 1
+cycles until a cluster steps.
+
+The register is not checked against the minimum, and below it the
+controller keeps to the rules above. Take the SEARCH_DWELL + 1
+lowest-numbered weak tiles of the searched clusters. While ``SEARCH_DWELL``
+is unchanged, and these tiles stay weak and have had their counters cleared
+only by their own moves for the last SEARCH_DWELL cycles, one of them is
+expired in every cycle, so no higher-numbered tile is moved. A step of their
+clusters, a restart, or a software write that clears one of their counters
+can end this. When each of them is a C0 tile or a tile of a cluster whose
+step is refused, and no pairing is pending, no step comes. No restart comes
+either while an echo tile is held back, because its cluster never visits
+every slot, or while C1, C2 or C3 is not searched. The held-back tiles then
+stay where they are until software changes the setting. With C1 to C3
+searched and ``SEARCH_DWELL`` at 3, for example, the search stops in this way
+once ``DEPTH3`` reaches 63, and C3's four tiles take every move.
 
 6.7 Configuration path
 ----------------------
@@ -544,17 +570,17 @@ figure covers the two synchronizer stages, the reset pipeline, one edge at
 which every register loads its reset value, and, for the core reset, one
 control edge at which the control side sees the core in reset.
 
-=============  ===========================  ==================================
-Reset          Minimum low time             Cleared by it
-=============  ===========================  ==================================
-``rst_n``      8 ``clk`` cycles             synchronizer (2), reset pipeline
-                                            (2), reset edge (1), control-side
-                                            view (2, one control cycle), and
-                                            one cycle of margin
-``ctrl_rst_n``  4 ``ctrl_clk`` cycles       synchronizer (2), reset edge (1),
-                                            the write pipeline (included),
-                                            and one cycle of margin
-=============  ===========================  ==================================
+==============  ===========================  ==================================
+Reset           Minimum low time             Cleared by it
+==============  ===========================  ==================================
+``rst_n``       8 ``clk`` cycles             synchronizer (2), reset pipeline
+                                             (2), reset edge (1), control-side
+                                             view (2, one control cycle), and
+                                             one cycle of margin
+``ctrl_rst_n``  4 ``ctrl_clk`` cycles        synchronizer (2), reset edge (1),
+                                             the write pipeline (included),
+                                             and one cycle of margin
+==============  ===========================  ==================================
 
 8. Scan
 =======
@@ -616,23 +642,23 @@ uncertainty between the launching register's side, the top's wire and the
 capturing register's side. The budgets are given in the following table,
 with all minimum delays at zero, since each side covers its own hold.
 
-=============================  =========  ============================================
-Ports                          Budget     Derivation
-=============================  =========  ============================================
-``row_*``, ``err_*``,          in 300 ps  column-foot register to the fourth tile,
-``cfg_*``, ``rst_n``,                     about 250 um: clock to output 65, wire 125,
-``scan_en``                               fan-out 25, derate 10, rounded up to 300
-``sum_in_data``, ``scan_in``   in 300 ps  the previous tile's 150 and 150 of top wire,
-                                          which covers the longest hop (about 140 um
-                                          across a band between columns)
-``sum_out_data``,              out 714 ps 150 of top wire and the next tile's 564, so
-``scan_out``                              the tile keeps 150 ps for its register and
-                                          port buffer
-``tap_data``                   out 714 ps the top's wire to the north band and the
-                                          search's rounding and compare
-all ports, shift mode          3,000 ps   the 4,975 ps shift cycle as 1,975 launch,
-                                          1,025 wire and 1,975 capture
-=============================  =========  ============================================
+=============================  ==========  ============================================
+Ports                          Budget      Derivation
+=============================  ==========  ============================================
+``row_*``, ``err_*``,          in 300 ps   column head or foot register to the fourth
+``cfg_*``, ``rst_n``,                      tile, about 250 um: clock to output 65, wire
+``scan_en``                                125, fan-out 25, derate 10, rounded up to 300
+``sum_in_data``, ``scan_in``   in 300 ps   the previous tile's 150 and 150 of top wire,
+                                           which covers the longest hop (about 140 um
+                                           across a band between columns)
+``sum_out_data``,              out 714 ps  150 of top wire and the next tile's 564, so
+``scan_out``                               the tile keeps 150 ps for its register and
+                                           port buffer
+``tap_data``                   out 714 ps  the top's wire to the north band and the
+                                           search's rounding and compare
+all ports, shift mode          3,000 ps    the 4,975 ps shift cycle as 1,975 launch,
+                                           1,025 wire and 1,975 capture
+=============================  ==========  ============================================
 
 Every tile input is taken as driven by a BUFx4 and every output as loaded
 with 5 fF (about 20 um of wire and one pin), so the top must buffer each
@@ -642,26 +668,55 @@ tile output within 20 um of its pin.
 -------
 
 The top is a 3:1 rectangle. From west to east it holds the west region
-(sample register, C0 launch toward its column), four cluster columns C3, C2,
-C1 and C0, and the east region (slicer, error logic and the ``dec_data``
-register). Each column is four tiles stacked with plain channels of at most
-12 um between them, and the same channels separate the columns. Tiles of the
-downward columns (C2, C0) are mirrored about the x axis. The south band under
-the columns holds each cluster's FIFO, read and launch registers, error
-repeater and configuration registers at the foot of its column. The north
-band holds the AXI4-Lite register file and the search controller. Signals
-route up to M7, and power is on M8 and M9.
+(the sample register and the three delay FIFOs with their nine SRAM
+macros), four cluster columns C3, C2, C1 and C0, and the east region
+(slicer, error logic and the ``dec_data`` register). Each column is four
+tiles stacked with plain channels of at most 12 um between them, and the
+same channels separate the columns. Tiles of the downward columns (C2, C0)
+are mirrored about the x axis. The south band under the columns holds each
+cluster's launch registers, error repeater and configuration registers at
+the foot of its column. The north band holds the AXI4-Lite register file
+and the search controller. Signals route up to M7, and power is on M8 and
+M9.
 
 The sum snakes up C3, across the north band, down C2, across the south band,
 up C1, across the north band, down C0 and into the east region.
 
 The top's outline follows from the tile's. The tile array is
 4 x 102.6 + 3 x 10.8 = 442.8 um wide and 4 x 51.3 + 3 x 5.4 = 221.4 um high.
-The south band takes 36.72 um (an SRAM of 28 um and rows for its hold
-buffers) and the north band 24.3 um, so the core is 282.42 um high. With a
-2.16 um margin the die is 860.22 x 286.74 um, exactly 3:1, and the tiles
-take 34.1% of it (run record "top placed timing"). Each echo column's three
-SRAMs sit on the core's south edge under the column, pins facing west.
+The south band takes 36.72 um and the north band 24.3 um, so the core is
+282.42 um high. With a 2.16 um margin the die is 860.22 x 286.74 um,
+exactly 3:1, and the tiles take 34.1% of it (run record "top placed
+timing"). The west and east regions are each 206.6 um wide.
+
+The south band carries every row that travels east from the west region
+(the live row to C0's foot and the read rows of FIFO1, FIFO2 and FIFO3 to
+the feet of C1, C2 and C3, 145 bits each) and the 432 running-sum bits from
+C2 to C1. Between C2 and C1 that is 722 wires. The band's 34.56 um of
+routing height offers 720 tracks on M2 and 648 on M4 at the global router's
+capacity (75% and 90% of the tracks), and about 440 on M6 beside the power
+grid's stripes, so the band holds them on two of its three horizontal
+layers, with rows left for repeaters.
+
+The FIFO macros (8.36 x 28 um, every pin on the west edge on M4 at a
+0.096 um pitch) stand in the west region as three stacks of three, FIFO1
+west-most and FIFO3 east-most, in the order of the cascade. FIFO1 is
+written from the sample register, which stands beside the sample pins on
+the west edge, and each FIFO's read register feeds the next stack to its
+east, and FIFO3's feeds C3, the nearest column, so the cascade
+never runs back westward. Every macro faces west
+(R0) into a channel of its own FIFO's logic 54 to 60 um wide, which leaves
+room for the read register, the address logic and the hold buffers of its
+144 inputs. The stacks stand on a corridor 43.2 um deep, deeper than the
+south band, so that the rows bound for the column feet pass under them and
+no signal crosses a macro's pin edge. The macros of a stack stand 43.2 um
+apart (15.2 um of gap) for the wires between channels. An earlier
+floorplan put each echo column's three macros in the south band under the
+column. There the band's through traffic and the macros' pins met on M6,
+the only horizontal layer over the macros, and the detailed route kept 331
+markers and 46 LVS shorts at the pin edges of FIFO2 and FIFO3 (run record
+"top rerouted").
+
 Samples are pinned along the west edge and decisions along the east edge on
 M4, the AXI4-Lite port over the tile array on the north edge and the clocks,
 resets and scan in the middle of the south edge on M5.
@@ -705,19 +760,129 @@ covers them.
 12. Size
 ========
 
-The first synthesis gave the tile cell counts below for each allowed T
-(run record "first synthesis"). T is set to 1, the size nearest 27,000
-placed cells per tile, since placement adds 8 to 24% to the synthesized
-count.
+12.1 Tap-group size
+-------------------
 
-=====  =================  ===================
-T      Synthesized cells  Cell area (um2)
-=====  =================  ===================
-1      22,440             2,677
-2      31,642             3,777
-3      41,696             4,974
-=====  =================  ===================
+The first synthesis gave the tile cell counts below for each allowed T
+(run record "first synthesis"). T is set to 1, the size nearest the first
+estimate of 27,000 placed cells per tile, since placement was then taken to
+add 8 to 24% to the synthesized count.
+
+.. table:: Table 12.1 Tile size by T
+
+   =====  =================  ===================
+   T      Synthesized cells  Cell area (um2)
+   =====  =================  ===================
+   1      22,440             2,677
+   2      31,642             3,777
+   3      41,696             4,974
+   =====  =================  ===================
 
 With T = 1 the block holds 16 taps, the rotator selects 24 samples at an
 offset of 0 to 96, the sign history holds 24 signs, and the search has 24
 slots in each cluster row.
+
+The first estimates of 27,000 cells for a tile, 16,000 for the top's own
+logic and about 450,000 for the block are replaced by the sizes as built,
+given in 12.2 to 12.4. No limit changes with them.
+
+12.2 Tile
+---------
+
+The tile at T = 1 is listed by unit in the following table. The synthesized
+counts are those of the hierarchical synthesis report (``synth_stat.txt``)
+of tile run 3 (run record "tile routed"), and they equal those of the first
+synthesis. The final counts are read by instance name from the final
+database of the same run, for which sign-off counts 20,884 logic cells and
+23,517 placed cells. Every buffer that the flow inserts is counted in a row
+of its own, wherever it stands in the hierarchy. Well taps, fillers and
+decaps are left out.
+
+.. table:: Table 12.2 Tile cells by unit, T = 1
+
+   ===================================================  ===========  ==============
+   Unit (module)                                        Synthesized  Final database
+   ===================================================  ===========  ==============
+   window (``ffe_tile_window``)                         2,256        2,176
+   rotator (``ffe_tile_rotator``)                       3,946        3,552
+   products (``ffe_tile_multiply``)                     7,842        7,322
+   running-sum adder (``ffe_tile_adder``)               5,850        5,464
+   sign history (``ffe_tile_history``)                  1,678        1,548
+   agreement count (``ffe_tile_agreement``)             198          197
+   tap accumulator (``ffe_tile_accumulator``)           423          391
+   clock gates (``ffe_clock_gate``, 4)                  4            4
+   pin registers and configuration (``ffe_tile``)       243          230
+   logic                                                22,440       20,884
+   port buffers                                         \-           1,094
+   clock tree                                           \-           173
+   hold buffers                                         \-           904
+   repair buffers                                       \-           462
+   total                                                22,440       23,517
+   ===================================================  ===========  ==============
+
+The units hold 1,556 cells fewer in the final database than in synthesis,
+because placement removes the synthesis buffers and repair then inserts its
+own. With the 2,633 cells that the flow adds, the final tile is 4.8% larger
+than synthesized and 13% smaller than the first estimate.
+
+12.3 Top
+--------
+
+The top's own logic is listed by unit in the following table. The
+synthesized counts are those of the hierarchical synthesis report of the
+rerouted top (run record "top rerouted"), which gives 28,168 cells, of
+which 16 are tile instances and 9 are SRAM macros. The final counts are
+read by instance name from the final database of the same run. That run
+was made on the previous floorplan of the top, so the flow's rows will
+change with the next one. Tie cells have a row of their own in both
+columns, since the flow gives every tied pin a tie cell of its own.
+
+.. table:: Table 12.3 Top cells by unit
+
+   ======================================================  ===========  ==============
+   Unit (module, instances)                                Synthesized  Final database
+   ======================================================  ===========  ==============
+   slicer and error logic (``ffe_slicer``)                 11,910       11,910
+   search controller (``ffe_search``)                      7,527        7,527
+   core-side registers (``ffe_core_regs``)                 3,046        3,043
+   AXI4-Lite register file (``ffe_axi_regs``)              899          899
+   column feet (``ffe_cluster_foot``, 4)                   2,696        2,696
+   delay FIFOs (``ffe_fifo``, 3)                           1,518        1,518
+   reset synchronizers (``ffe_reset_sync``, 2)             16           16
+   sample register, FIFO pointers and reset registers      514          511
+   (``ffe_top``)
+   logic                                                   28,126       28,120
+   tie cells                                               17           1,257
+   port buffers                                            \-           461
+   clock distribution                                      \-           1,177
+   hold buffers                                            \-           1,815
+   repair buffers                                          \-           3,231
+   total                                                   28,143       36,061
+   macros (``ffe_tile`` 16, ``fakeregfile_64x64`` 9)       25           25
+   ======================================================  ===========  ==============
+
+The top's own logic is 1.76 times the first estimate in synthesis and 2.25
+times in the final database. The slicer and the search controller hold 69%
+of it.
+
+12.4 Block
+----------
+
+The block's totals are compared with the first estimates in the following
+table. Macros are not counted as cells, and the top's final count is that
+of the previous floorplan.
+
+.. table:: Table 12.4 Block size
+
+   ==================  =========  ==========  ===========  ==============
+   Level               Instances  Estimate    Synthesized  Final database
+   ==================  =========  ==========  ===========  ==============
+   tile                16         27,000      22,440       23,517
+   top's own logic     1          16,000      28,143       36,061
+   block               \-         448,000     387,183      412,333
+   ==================  =========  ==========  ===========  ==============
+
+In its final databases the block holds 412,333 cells and nine SRAM macros,
+8% fewer cells than the 448,000 of the first estimate. Its synthesized
+netlists hold 387,183. The sign-off cell settings stay at 54,000 for the
+tile and 32,000 for the top, and both synthesized counts lie within them.

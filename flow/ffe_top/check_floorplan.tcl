@@ -225,10 +225,13 @@ if {[llength $tiles] != 16 || [llength $chain] != 16} {
     # FIFO macros
     # ------------------------------------------------------------------------
 
-    # FIFO k sits in the south band under column Ck, all three macros with
-    # their pins facing west, and C0 has none.
-    set array_bottom [tcl::mathfunc::min {*}[lmap tile $chain {[$tile getBBox] yMin}]]
+    # FIFO k stands in the west region as one stack of three, FIFO1
+    # west-most, with every macro's pins facing west and clear of the
+    # corridor under the stacks
+    set array_left [tcl::mathfunc::min {*}[lmap tile $chain {[$tile getBBox] xMin}]]
+    set south_band [tcl::mathfunc::min {*}[lmap tile $chain {[$tile getBBox] yMin}]]
     set fifo_count [dict create]
+    set stack_x [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
         set name [$inst getName]
@@ -237,16 +240,28 @@ if {[llength $tiles] != 16 || [llength $chain] != 16} {
             continue
         }
         dict incr fifo_count $cluster
-        set foot [lindex $chain [expr {4 * (3 - $cluster)}]]
-        set box  [$inst getBBox]
-        if {[$box yMax] > $array_bottom} {
-            fail "FIFO macro $name is not in the south band"
+        set box [$inst getBBox]
+        if {[$box xMax] > $array_left} {
+            fail "FIFO macro $name is not in the west region"
         }
-        if {[$box xMin] < [[$foot getBBox] xMin] || [$box xMax] > [[$foot getBBox] xMax]} {
-            fail "FIFO macro $name is not at the foot of column C$cluster"
+        if {[$box yMin] < $south_band} {
+            fail "FIFO macro $name stands in the corridor under the stacks"
         }
         if {[$inst getOrient] ne "R0"} {
-            fail "FIFO macro $name is [$inst getOrient], with its pins away from the logic"
+            fail "FIFO macro $name is [$inst getOrient], with its pins away from its channel"
+        }
+        dict lappend stack_x $cluster [$box xMin]
+    }
+    foreach cluster {1 2 3} {
+        if {![dict exists $stack_x $cluster]} continue
+        if {[llength [lsort -unique [dict get $stack_x $cluster]]] != 1} {
+            fail "FIFO $cluster's macros do not form one stack"
+        }
+    }
+    if {[dict size $stack_x] == 3} {
+        set order [lmap cluster {1 2 3} {lindex [dict get $stack_x $cluster] 0}]
+        if {$order ne [lsort -real $order]} {
+            fail "FIFO stacks are not in cascade order from the west: $order"
         }
     }
     foreach cluster {1 2 3} {

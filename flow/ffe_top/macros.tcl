@@ -126,24 +126,48 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     dict lappend banks [expr {[lsearch $chain $tile] / 4}] $inst
 }
 
-# The three macros of a FIFO sit on the core's south edge under their column,
-# at its quarter points, with their pins facing west to the read registers.
+# The nine macros stand in the west region, beside the sample entry, as
+# three stacks of three: FIFO1 west-most, then FIFO2 and FIFO3, in the
+# cascade's order, so that each FIFO's read register feeds the next stack
+# eastward and FIFO3's feeds C3, the column nearest. Every macro's pins face
+# west (R0), into a channel of its own FIFO's logic as wide as the region's
+# third allows. The stacks stand on a corridor deeper than the south band,
+# so the rows that travel east to the column feet pass under them and no
+# signal has to cross a macro. The three macros of a stack stand 15.2 um
+# apart, for the wires between channels. Positions are on a 0.432 um grid in
+# x (sites and M5 tracks) and a 2.16 um grid in y (rows and the 0.096 um
+# pitch of the pins on M4 tracks).
+set fifo_order  {2 1 0}
+set region_w    [expr {double([lindex [array_box] 0]) / $dbu - [dict get $outline core_margin]}]
+set fifo_pitch  [expr {$region_w / 3}]
+set corridor    43.20
+set macro_step  43.20
+set east_clear  6.00
+set fifo_boxes  [dict create]
 set macro_count 0
-dict for {column macros} $banks {
-    if {[llength $macros] != 3 || $column == 3} {
-        error "column [expr {3 - $column}] holds [llength $macros] FIFO macros"
+set stack 0
+foreach column $fifo_order {
+    if {![dict exists $banks $column] || [llength [dict get $banks $column]] != 3} {
+        error "column C[expr {3 - $column}] has no FIFO of three macros"
     }
-    set bank 1
+    set macros [dict get $banks $column]
+    set width  [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}]
+    set base   [dict get $outline core_margin]
+    set x [expr {$base + ($stack + 1) * $fifo_pitch - $width - $east_clear}]
+    set x [expr {floor($x / 0.432) * 0.432}]
+    set fifo [expr {3 - $column}]
+    set west [expr {$stack == 0 ? $base : [dict get $fifo_boxes [expr {$fifo - 1}] stack_east] + 2.16}]
+    dict set fifo_boxes $fifo [dict create west $west pins $x stack_east [expr {$x + $width}]]
+    set level 0
     foreach macro $macros {
-        set width [expr {double([[$macro getMaster] getWidth]) / $dbu}]
-        set x [expr {$array_x + $column * $column_pitch + $bank * $tile_w / 4 - $width / 2}]
-        set y [dict get $outline core_margin]
+        set y [expr {$corridor + $level * $macro_step}]
         place_macro -macro_name [$macro getName] -location [list $x $y] -orientation R0
         $macro setPlacementStatus FIRM
-        puts [format "fifo   C%d  %-40s %8.3f %8.3f R0" [expr {3 - $column}] [$macro getName] $x $y]
-        incr bank
+        puts [format "fifo %d  %-40s %8.3f %8.3f R0" $fifo [$macro getName] $x $y]
+        incr level
         incr macro_count
     }
+    incr stack
 }
 if {$macro_count != 9} {
     error "expected 9 FIFO macros, placed $macro_count"
@@ -182,8 +206,8 @@ foreach row [$block getRows] {
 
 # Global placement holds each unit to its place in the floorplan: the
 # register file and the search controller to the north band, the slicer to
-# the east region, and each cluster's FIFO and foot registers to the south
-# band under its column.
+# the east region, each cluster's foot registers to the south band under its
+# column, and each FIFO's logic to the channel in front of its stack's pins.
 set core_base    [dict get $outline core_margin]
 set core_top     [expr {$core_base + [dict get $outline core_h]}]
 set core_right   [expr {$core_base + [dict get $outline core_w]}]
@@ -206,6 +230,9 @@ set places [dict create \
     C2    [column_box 1] \
     C1    [column_box 2] \
     C0    [column_box 3]]
+dict for {fifo box} $fifo_boxes {
+    dict set places F$fifo [list [dict get $box west] $core_base [dict get $box pins] $core_top]
+}
 
 # Each asynchronous reset synchronizer sits beside the handshake outputs
 # that it gates.
@@ -218,11 +245,11 @@ set units {
     u_core_reset_sync/* east
     u_foot_0/*          C0
     u_foot_1/*          C1
-    u_fifo_1/*          C1
     u_foot_2/*          C2
-    u_fifo_2/*          C2
     u_foot_3/*          C3
-    u_fifo_3/*          C3
+    u_fifo_1/*          F1
+    u_fifo_2/*          F2
+    u_fifo_3/*          F3
 }
 
 set groups [dict create]

@@ -29,7 +29,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # at 10.8 um, the first routed top dropped 4.2% on VDD and 7.0% on VSS,
 # against 2%. The bump plan in signoff/ffe_top.toml (scripts/bumps.py)
 # follows these straps.
-define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -39,6 +39,76 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 create_blockage -region [lmap edge [array_box] {expr {double($edge) / $dbu}}]
 
 # ----------------------------------------------------------------------------
+# Configuration registers at the column heads
+# ----------------------------------------------------------------------------
+
+# A foot's configuration registers take their inputs from the register file
+# in the north band and drive the column's four tiles, whose pins are on
+# their west edges. At the foot, the wire from the register file crossed the
+# array ahead of them: the first placement of this floorplan missed cfg_step
+# by 48.8 ps with 188 ps in one channel wire. They go, with the foot's gates
+# in their input cones, to the head of the column, where the wire runs from the
+# register to the tiles within the tiles' input budget.
+set outline [top_outline]
+set column_pitch [expr {[dict get $outline tile_w] + [dict get $outline column_gap]}]
+set array_top [lindex [array_box] 3]
+set heads 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_foot_([0-3])/cfg_} [$inst getName] -> cluster]} continue
+    set x [expr {round(([dict get $outline array_x] + (3 - $cluster) * $column_pitch) * $dbu)}]
+    set y [expr {$array_top + round(0.27 * $dbu)}]
+    set cells [list $inst]
+    set frontier [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set gate [$iterm getInst]
+                if {![$iterm isOutputSignal] || [[$gate getMaster] isSequential] ||
+                    ![string match u_foot_${cluster}/* [$gate getName]] || $gate in $cells} continue
+                lappend cells $gate
+                foreach input [$gate getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    foreach cell $cells {
+        $cell setLocation $x $y
+        incr heads
+    }
+}
+puts "configuration registers and their gates at the column heads: $heads"
+
+# ----------------------------------------------------------------------------
+# Port buffers at their pins
+# ----------------------------------------------------------------------------
+
+# Global placement left 390 port buffers more than 30 um from their pins,
+# up to 524 um (scan_out[4] in the west region, dec_data[170] 329 um inside
+# the east region), where the wire to the pin then took 690 ps. Each port
+# buffer goes 4 um inside its pin, and repair buffers the net behind it.
+set die [$block getDieArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {min(max([$pin xMin], [$die xMin] + 4 * $dbu), [$die xMax] - 4 * $dbu - $width)}]
+        set y [expr {min(max([$pin yMin], [$die yMin] + 4 * $dbu), [$die yMax] - 4 * $dbu - $height)}]
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "port buffers moved to their pins: $moved"
+
+# ----------------------------------------------------------------------------
 # Core reset gate beside dec_valid
 # ----------------------------------------------------------------------------
 

@@ -9,11 +9,14 @@
 # the first routed top kept 496 markers after 30 iterations, all of them at
 # the running-sum pins of the bottom row of tiles and the stack gap above it
 # (VDD's M6 stripe lies 0.128 um from those edges, VSS's 0.512 um, so only
-# stripe ends within 0.3 um are taken). Each such stripe is cut back to the
-# last M6 stripe of its net at least 1 um from the edge, with the vias beyond
-# it; a piece shorter than 1 um after the cut, which lies in a stack gap
-# between tiles, goes whole with its vias. The cut pieces fed no cell, since the
-# array has no rows; the M6 stripes beyond them stay joined through M7.
+# stripe ends within 0.3 um are taken). Each such stripe is cut back to
+# 0.2 um past the edge of the last row beside the array (the array's
+# keep-out, 2.16 um from the tiles), which keeps the rail and its via there
+# and leaves 1.96 um to the pin; a piece that lies wholly in a stack gap
+# between tiles, where no row stands, goes whole with its vias. An earlier
+# cut back to the last M6 stripe of the net at least 1 um from the edge left
+# the four rows under the array without M5 VDD, and they dropped 30.6%
+# against 2%. The M6 stripes beyond the cut stay joined through M7.
 
 proc microns_to_dbu {um} {
     return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -53,6 +56,8 @@ proc trim_supply_stubs {} {
     set reach  [microns_to_dbu 0.3]
     set margin [microns_to_dbu 0.1]
     set clear  [microns_to_dbu 1.0]
+    set overlap [microns_to_dbu 0.2]
+    lassign [array_box] array_left array_bottom array_right array_top
     set pins   [tile_edge_pins]
     if {![llength $pins]} {
         error "no M5 pins found on the tiles' edges"
@@ -63,7 +68,6 @@ proc trim_supply_stubs {} {
         set net [$block findNet $name]
         foreach swire [$net getSWires] {
             set boxes [$swire getWires]
-            set stripes6 {}
             set vias {}
             foreach box $boxes {
                 if {[$box isVia]} {
@@ -77,8 +81,6 @@ proc trim_supply_stubs {} {
                         set top    [[$block_via getTopLayer] getName]
                     }
                     if {$bottom eq "M5" || $top eq "M5"} { lappend vias $box }
-                } elseif {[[$box getTechLayer] getName] eq "M6"} {
-                    lappend stripes6 $box
                 }
             }
 
@@ -100,30 +102,18 @@ proc trim_supply_stubs {} {
                 }
                 if {!$top_hit && !$bottom_hit} continue
 
-                # New ends on M6 stripes of the net, clear of the edges
+                # New ends at the last row's edge beside the array, so that
+                # every row keeps its stripes; a piece that lies wholly in a
+                # stack gap between tiles, where no row stands, goes whole.
                 set low $y0
                 set high $y1
-                if {$top_hit} {
-                    set high ""
-                    foreach stripe $stripes6 {
-                        if {[$stripe xMin] > $x0 || [$stripe xMax] < $x1} continue
-                        set top [$stripe yMax]
-                        if {[$stripe yMin] >= $y0 && $top <= $y1 - $clear && ($high eq "" || $top > $high)} {
-                            set high $top
-                        }
-                    }
+                if {$y0 >= $array_bottom && $y1 <= $array_top} {
+                    set keep 0
+                } else {
+                    if {$top_hit} { set high [expr {min($y1, $array_bottom + $overlap)}] }
+                    if {$bottom_hit} { set low [expr {max($y0, $array_top - $overlap)}] }
+                    set keep [expr {$high - $low >= $clear}]
                 }
-                if {$bottom_hit && $high ne ""} {
-                    set low ""
-                    foreach stripe $stripes6 {
-                        if {[$stripe xMin] > $x0 || [$stripe xMax] < $x1} continue
-                        set bottom [$stripe yMin]
-                        if {[$stripe yMax] <= $high && $bottom >= $y0 + $clear && ($low eq "" || $bottom < $low)} {
-                            set low $bottom
-                        }
-                    }
-                }
-                set keep [expr {$high ne "" && $low ne "" && $high - $low >= $clear}]
 
                 # Vias on M5 beyond the new ends go with the stripe
                 foreach via $vias {
