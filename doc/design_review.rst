@@ -78,9 +78,12 @@ The findings of the first review are listed in the following table.
                    each estimate, port budgets hold in func  set from the cell count, shift-mode port     ``scripts/clock_tree.sh``; sign-off ``sdc``
                    only, no insertion goal.                  entries are the project's own, insertion     for the shift-mode port budgets
                                                              and skew are measured flat.
-   R12   medium    Logic spines between cluster columns      Each cluster's FIFO, launch, repeater and    top floorplan check in CI,
-                   broke the plain-channel rule.             configuration sit in the south band at its   ``flow/ffe_top/check_floorplan.tcl``
-                                                             column foot.
+   R12   medium    Logic spines between cluster columns      No cell or row stands in a channel. Each     top floorplan check in CI,
+                   broke the plain-channel rule.             cluster's launch and repeater registers      ``flow/ffe_top/check_floorplan.tcl``
+                                                             sit in the south band at its column foot,
+                                                             its configuration registers at its column
+                                                             head in the north band, and the FIFOs in
+                                                             the west region (specification 9.4).
    ====  ========  ========================================  ===========================================  ============================================
 
 3. Second review
@@ -118,4 +121,171 @@ the RTL.
                    groups advancing by 4T, a strong group    other group of its cluster holds, so the     ``test_two_echoes_in_one_class``
                    holds the only group that visits that     weak groups visit every free slot.
                    class.
+   ====  ========  ========================================  ===========================================  ============================================
+
+4. Floorplan revision review
+============================
+
+The revised floorplan of the top (specification sections 9.3 and 9.4) was
+reviewed against the customer's requirements and the rest of the
+specification, by working cases through the geometry that
+``flow/ffe_top/macros.tcl`` and ``flow/ffe_top/place.tcl`` build and the
+data flow of the RTL. The tile array spans x 208.71 to 651.51 um and y 38.88
+to 260.28 um, the FIFO stacks stand at x 55.73, 123.98 and 191.81 um from
+y 43.2 um, and each column head stands at its column's west edge at
+y 262.71 um. Distances are Manhattan. Repeated wire is taken at 0.73 ps/um
+(a 700 um hop in about 510 ps), a channel wire, where no repeater can
+stand, at the 0.5 ps/um of the first row of the tile port budgets, and a
+path between registers has 864 ps after the setup uncertainty. No layout
+stage was run for this review. Cases that pass are kept in the table with
+the severity none, so that the figures they rest on are recorded.
+
+The findings are listed in the following table.
+
+.. table:: Table 4.1 Floorplan revision review
+
+   ====  ========  ========================================  ===========================================  ============================================
+   Id    Severity  Failing case                              Fix                                          Covered by
+   ====  ========  ========================================  ===========================================  ============================================
+   F1    medium    Each foot's configuration registers and   Make the head a unit of its own, holding     open: placement timing of both variants in a
+                   their input gates are moved by name to    the configuration registers and a reset      run record; bench ``core_reset`` and
+                   the column head after global placement,   copy loaded from the core reset stage,       ``mid_traffic`` for the reset cycles;
+                   but the foot's own reset register stays   which gives the same cycles as the foot's    ``scripts/flat_timing.sh``
+                   in the south band. It now drives the      copy. Place it by a region at the column
+                   reset gates of 38 head registers at       head in ``flow/ffe_top/macros.tcl``, so
+                   least 226 um away, across the array       that global placement and repair see it,
+                   where no repeater can stand, and section  and drop the move from
+                   7.2 places every reset copy beside the    ``flow/ffe_top/place.tcl``. Compare
+                   registers that it resets. Placement       placement timing with the registers at the
+                   after the move read -55.9 ps and -7,933   foot and at the head.
+                   ps TNS at SS, against -48.8 ps and
+                   -1,885 ps with the registers at the foot
+                   (run record "top west FIFOs"), so the
+                   move has not been shown to help.
+   F2    medium    A FIFO read uses write pointer minus      Give the depth registers a region at the     open: ``scripts/flat_timing.sh`` at SS and
+                   depth_k in one cycle, and depth_k is a    west end of the north band, or in the west   FF on the paths that end at ``raddr_in`` of
+                   register of the core-side register file   region above the stacks, and state the       the nine macros; sign-off ``slack``
+                   in the north band. From the band's        path's budget in section 9.4. If it still
+                   south-west corner to the nearest          misses, register the read address beside
+                   ``raddr_in`` pins is 219 um for FIFO3     the macros and let a depth change take
+                   and 355 um for FIFO1's lowest macro, and  effect one cycle later, in section 6.2, the
+                   from the middle of the band about 580     reference model and the bench.
+                   um. The pins have 50 ps of setup and 50
+                   ps of hold in the typical view, and the
+                   write pointer's short path to the same
+                   pins needs hold buffers, which add to
+                   the long path. On the previous floorplan
+                   this was the worst path, -173.5 ps on
+                   about 436 um (75.5 fF) of wire. Section
+                   9.4 gives it no budget.
+   F3    medium    Each FIFO's read register stands in the   Block signal routing on M6 over the macros,  open: detailed route of the revised top with
+                   channel west of its own stack, and its    whose M2 and M4 are blocked already, so      no marker at the macros; sign-off
+                   row goes east, to the next stack, where   that the rows take the corridor, the 15.2    ``routing``, ``drc`` and ``lvs``
+                   there is one, and to its column foot.     um gaps (about 780 tracks each on M2, M4
+                   The straight route of the cascade rows    and M6) or the space above the stacks.
+                   (FIFO1 to FIFO2 and FIFO2 to FIFO3, 290   Return M4 and M6 to the capacity of the
+                   wires) crosses the stack's pin edge on    other layers, since the settings were made
+                   M6, the only horizontal layer over a      for macros in the south band.
+                   macro, and the rows bound for the feet
+                   have routes over the stacks as short as
+                   those under them. The global route gives
+                   M6 its full capacity
+                   (``set_top_routing_layers``, set for
+                   macros in the south band), and nothing
+                   keeps the rows in the corridor, so the
+                   rule of section 9.4 that no signal
+                   crosses a macro's pin edge is not built.
+                   The previous floorplan failed in this
+                   way (331 markers and 46 LVS shorts at
+                   the pin edges).
+   F4    low       The first row of the tile port budgets    Place each cluster's offset registers with   open: ``scripts/flat_timing.sh`` on the
+                   derives 300 ps from a head or foot        its column head (a region, as in F1), or     paths that end at ``cfg_offset`` pins;
+                   register about 250 um from the fourth     give ``cfg_offset`` a budget of its own in   sign-off ``electrical`` for their slew
+                   tile. ``cfg_offset`` (7 bits for each of  section 9.3.
+                   the 16 tiles) comes straight from the
+                   offset registers of the core-side
+                   register file, which nothing places at a
+                   head. From the middle of the north band
+                   to the lowest tile of C3 is about 445
+                   um, or 65 + 223 + 25 + 10 = 323 ps at
+                   the row's own wire rate.
+   F5    low       Sections 9.4 and 6.7 place the            Name the column head in sections 6.7 and     open, text only
+                   configuration and strobe registers at     9.4, keep the strobe stage for its cycle
+                   the column foot, while                    counts, and list in section 9.3 the ports
+                   ``flow/ffe_top/place.tcl`` builds them    driven from the head (``cfg_*`` but
+                   at the column head. Section 6.7 still     ``cfg_offset``), from the foot (``row_*``,
+                   gives the strobes' own register stage     ``err_*``, ``rst_n``) and from the register
+                   the reason that they travel up to 600 um  file (``cfg_offset``).
+                   to the feet, and the first row of the
+                   tile port budgets does not say which
+                   ports the head drives.
+   F6    low       Section 9.4 counts 722 wires between C2   Correct the figures. The conclusion stands,  global route congestion report of
+                   and C1 against 720 tracks on M2. This     since 748 wires take 57% of the 1,320        ``flow/ffe_top/route_global.tcl``, no
+                   kit's M2 has seven tracks to a 0.27 um    tracks of M2 and M4.                         overflow in the band
+                   row, so 34.56 um holds 896 tracks, 672
+                   at 75%. The count leaves out the 25
+                   error-sign wires from the slicer to the
+                   feet of C2 and C3 and the tile reset,
+                   which make 748.
+   F7    low       Other statements of section 9.4 do not    Correct the figures and say that the sample  open, text only
+                   match the build. The channels are 53.6,   register is placed by its loads. State that
+                   57.7 and 57.3 um wide, not 54 to 60 um.   the south band keeps the depth of the built
+                   A FIFO has 145 data and 36 address        outline, since its 748 wires need only
+                   inputs that need hold buffers, not 144,   about 20 um of M2 and M4.
+                   and its other inputs are tied. Only the
+                   signal pins of a macro are on its west
+                   edge. Nothing places the sample register
+                   beside its pins. The north band also
+                   holds the core-side registers and the
+                   column heads. The south band's 36.72 um
+                   has lost its derivation.
+   F8    low       The nine macros at 3 mW put 9 mW in each  None needed on paper. Analyse the drop on    open: sign-off ``ir`` on the routed top
+                   stack, about 1.6 W/mm2 over the 2.3 bump  the routed top, where each macro is fed
+                   cells that a stack covers, which is the   only through its M4 rails under the M5
+                   density from which section 9.4 derives    stripes.
+                   the bump pitch. That uses about 1.27% of
+                   the top's 2% share before the channels'
+                   logic is counted, and the drop has not
+                   been analysed.
+   F9    none      Sample register to the C0 launch in one   None needed, about 130 ps of margin.         ``scripts/flat_timing.sh`` at SS; sign-off
+                   cycle. With the register beside its                                                    ``slack``
+                   pins, the top bit (pin at y 279 um) is
+                   about 800 um from the west end of C0's
+                   foot, 65 + 584 + 20 + 30 ps plus 5%
+                   derate, about 735 ps of 864. The input
+                   leg has 544 ps, so the placer may also
+                   pull the register east.
+   F10   none      Read rows to their feet: FIFO1 to C1      None needed.                                 ``scripts/flat_timing.sh`` at SS and FF;
+                   about 500 um (about 505 ps), FIFO2 to C2                                               sign-off ``slack``
+                   about 300 um and FIFO3 to C3 about 110
+                   um. The cascade FIFO1 to FIFO2 to FIFO3
+                   runs east, about 80 um a step, and its
+                   write pins need hold buffers for the
+                   macros' 50 ps hold, for which the
+                   channels have room.
+   F11   none      Column heads against the tile input       None needed.                                 top floorplan check in CI,
+                   budget and the channel rule. A head                                                    ``flow/ffe_top/check_floorplan.tcl``;
+                   stands above the keep-out at its                                                       ``scripts/flat_timing.sh``
+                   column's west edge, 172 to 224 um from
+                   the pins of the column's lowest tile,
+                   within the 250 um of the first row of
+                   the tile port budgets, and puts no cell
+                   in a channel.
+   F12   none      The corridor under the stacks (41 um of   None needed.                                 global route congestion report of
+                   routing height) takes 580 eastbound                                                    ``flow/ffe_top/route_global.tcl``, no
+                   wires at FIFO3's east edge, against                                                    overflow
+                   about 800 tracks on M2 and 770 on M4.
+                   C3's west pins face the FIFO3 stack 8.5
+                   um away beside the two lower tiles,
+                   where about 310 column wires meet about
+                   370 tracks on M3, M5 and M7.
+   F13   none      The outline (3.000:1), the channels       None needed.                                 top floorplan check in CI;
+                   (10.8 and 5.4 um, no row), the pin                                                     ``scripts/clock_tree.sh``;
+                   sides, signals on M2 to M7 and supply on                                               ``scripts/update_latency.sh``; bench
+                   M8 and M9 are as before. The FIFO clock                                                ``workload``
+                   pins move to at most 530 um from the
+                   clock ports, nearer than the sample and
+                   decision registers at about 705 um, so
+                   the insertion and skew plan holds. Both
+                   latencies keep their cycle counts.
    ====  ========  ========================================  ===========================================  ============================================

@@ -456,22 +456,25 @@ once ``DEPTH3`` reaches 63, and C3's four tiles take every move.
 
 The control-side registers (section 8 of the interface document) are read by
 the core as synchronous paths. Each tile's ``cfg_enable``, ``cfg_adapt`` and
-``cfg_mu`` pins are driven by a configuration register at the foot of its
-column, which loads the control register at every core edge. ``cfg_offset``
-is driven directly by the tile's offset register, and ``cfg_tap_write``,
+``cfg_mu`` pins are driven by a configuration register of its column, which
+loads the control register at every core edge. ``cfg_offset`` is driven
+directly by the tile's offset register, and ``cfg_tap_write``,
 ``cfg_tap_clear``, ``cfg_tap_select``, ``cfg_tap_data`` and ``cfg_step`` by
-registers at the column foot. ``cfg_tap_select`` and ``cfg_tap_data`` load
-only when a tap write to that cluster is performed, and hold otherwise. Every
-column-foot register resets to zero.
+registers of the column. ``cfg_tap_select`` and ``cfg_tap_data`` load only
+when a tap write to that cluster is performed, and hold otherwise. Every
+column configuration register resets to zero. The column's configuration
+registers belong to its foot in the RTL and are placed at the head of the
+column, beside the register file (section 9.4).
 
 A software write to a core-side register reaches the core as a request held
 for one control cycle. The core acts in the core cycle n in which the request
 is first seen (n is the even edge at which the request register loaded), so
-the register takes its new value at edge n + 1. The tap strobes travel up to 600 um from the
-core registers to the column feet, so they take a register stage of their
-own: for a tap write or clear (by software or by the search) that stage is
-set at n + 1, the column-foot strobe register at n + 2, and the accumulator
-changes at n + 4.
+the register takes its new value at edge n + 1. The tap strobes take a
+register stage of their own in the register file, so that the strobe
+register of the column has a whole cycle to the column's lowest tile: for a
+tap write or clear (by software or by the search) that stage is set at
+n + 1, the column's strobe register at n + 2, and the accumulator changes
+at n + 4.
 
 6.8 Latency
 -----------
@@ -674,10 +677,12 @@ macros), four cluster columns C3, C2, C1 and C0, and the east region
 tiles stacked with plain channels of at most 12 um between them, and the
 same channels separate the columns. Tiles of the downward columns (C2, C0)
 are mirrored about the x axis. The south band under the columns holds each
-cluster's launch registers, error repeater and configuration registers at
-the foot of its column. The north band holds the AXI4-Lite register file
-and the search controller. Signals route up to M7, and power is on M8 and
-M9.
+cluster's launch registers and error repeater at the foot of its column.
+The north band holds the AXI4-Lite register file, the core-side registers,
+the search controller, the control reset synchronizer and, at the head of
+each column, the column's configuration registers. The east region also
+holds the core reset synchronizer. Signals route up to M7, and power is on
+M8 and M9.
 
 The sum snakes up C3, across the north band, down C2, across the south band,
 up C1, across the north band, down C0 and into the east region.
@@ -691,25 +696,27 @@ timing"). The west and east regions are each 206.6 um wide.
 
 The south band carries every row that travels east from the west region
 (the live row to C0's foot and the read rows of FIFO1, FIFO2 and FIFO3 to
-the feet of C1, C2 and C3, 145 bits each) and the 432 running-sum bits from
-C2 to C1. Between C2 and C1 that is 722 wires. The band's 34.56 um of
-routing height offers 720 tracks on M2 and 648 on M4 at the global router's
-capacity (75% and 90% of the tracks), and about 440 on M6 beside the power
-grid's stripes, so the band holds them on two of its three horizontal
-layers, with rows left for repeaters.
+the feet of C1, C2 and C3, 145 bits each), the error signs and resets of
+the feet, and the 432 running-sum bits from C2 to C1. Between C2 and C1
+that is 748 wires. The band's 34.56 um of routing height offers 672 tracks
+on M2 and 648 on M4 at the global router's capacity (75% and 90% of the
+tracks), and about 440 on M6 beside the power grid's stripes, so the band
+holds them on two of its three horizontal layers, with rows left for
+repeaters. The band keeps the 36.72 um that it had when it held the SRAMs,
+since the die outline is fixed.
 
-The FIFO macros (8.36 x 28 um, every pin on the west edge on M4 at a
-0.096 um pitch) stand in the west region as three stacks of three, FIFO1
+The FIFO macros (8.36 x 28 um, every signal pin on the west edge on M4 at
+a 0.096 um pitch) stand in the west region as three stacks of three, FIFO1
 west-most and FIFO3 east-most, in the order of the cascade. FIFO1 is
-written from the sample register, which stands beside the sample pins on
-the west edge, and each FIFO's read register feeds the next stack to its
-east, and FIFO3's feeds C3, the nearest column, so the cascade
-never runs back westward. Every macro faces west
-(R0) into a channel of its own FIFO's logic 54 to 60 um wide, which leaves
-room for the read register, the address logic and the hold buffers of its
-144 inputs. The stacks stand on a corridor 43.2 um deep, deeper than the
-south band, so that the rows bound for the column feet pass under them and
-no signal crosses a macro's pin edge. The macros of a stack stand 43.2 um
+written from the sample register, which is placed between the sample pins
+on the west edge and FIFO1's channel. The read register of FIFO1 and of
+FIFO2 feeds the next stack to its east and its own column foot, and FIFO3's
+feeds C3, the nearest column, so the cascade never runs back westward. Every macro faces west
+(R0) into a channel of its own FIFO's logic 53.6 to 57.7 um wide, which
+leaves room for the read register, the address logic and the hold buffers
+of the 145 data and 36 address inputs of each FIFO. The stacks stand 43.2 um
+above the die edge, over a corridor deeper than the south band, so that the
+rows bound for the column feet can pass under them. The macros of a stack stand 43.2 um
 apart (15.2 um of gap) for the wires between channels. An earlier
 floorplan put each echo column's three macros in the south band under the
 column. There the band's through traffic and the macros' pins met on M6,
