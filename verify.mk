@@ -86,3 +86,10 @@ ci-checks: bump-check model-test signoff-bench reset-check update-latency signof
 
 ci: ci-checks tile-ci top-ci
 	@echo "CI PASS"
+
+# Equivalence proofs of the surviving reset mutants, about 70 minutes, one
+# solver at a time; results in build/equivalence/summary.txt
+.PHONY: equivalence
+
+equivalence:
+	verify/equivalence/run.sh

@@ -289,3 +289,132 @@ The findings are listed in the following table.
                    the insertion and skew plan holds. Both
                    latencies keep their cycle counts.
    ====  ========  ========================================  ===========================================  ============================================
+
+5. Surviving reset mutants
+==========================
+
+The mutants check of the sign-off command leaves one survivor at each level,
+and both change a reset. The tile survivor is mutant 29 of the tile's run,
+``rtl/ffe_tile_window.v:49: bit 0 of a constant inverted in 'if (reset)
+begin', in the logic of window.slice[19].row2 (Yosys's $mux, pin B, bit 0 of
+6)``. It resets bit 0 of sample 19 in window row 2 to one. The top survivor is
+mutant 11 of the top's run, ``rtl/ffe_cluster_foot.v:52: u_foot_0.rst_n stuck
+at 1``, which leaves column foot 0 out of every core reset. Both had been
+taken to be invisible at the ports by reasoning about reset timing. The
+proofs below test that reasoning. They are run by
+``verify/equivalence/run.sh`` and are not part of CI.
+
+5.1 Method
+----------
+
+Each proof places the RTL and a copy of it in one SymbiYosys harness with
+shared inputs and asserts that their outputs agree. The copy carries the
+mutation as a one-line edit. Comparison starts once the harness's reset
+input has been low for eight cycles, and every later reset pulse must last
+eight cycles too (specification 7.4). Pulses before that are left free,
+because the synchronizers can glitch at power-up. The start state is
+arbitrary.
+
+The model has one clock. Every clock gate is replaced by an enable on the
+flops behind it, which is exact because each gate enable is decoded from
+flops of the same clock, and ``scan_en`` is held low. Undefined values are
+set to zero in both copies. Registers whose next-state logic is the same in
+both copies are then merged, which also gives them one start state, so the
+copies stay apart only in the fan-out of the mutation. Without the merge, a
+PDR run of the tile proof stopped undecided after 1,500 s. Every run uses
+ABC's PDR (``abc pdr``), with counterexamples replayed by yosys-smtbmc on z3,
+and is stopped after 1,700 s.
+
+A mutated register drives the outputs of its own module directly, so each
+survivor is judged at the level where its effect is absorbed. What that level
+needs from the rest of the top is assumed there and proven separately on the
+top, with the tiles, FIFOs, AXI4-Lite registers and search controller cut
+out and their outputs left free. The top run itself assumes only the rule
+of the specification at ``rst_n``, low for the first eight cycles and for at
+least eight cycles in every later pulse. The tile pair harness holds two
+unmutated tiles whose pins differ as the mutated foot can make them differ.
+It shares every other pin, which is exact because a tile loads only reset
+values while its reset register is set. The conditions are listed in the
+following table.
+
+.. table:: Table 5.1 Conditions between the proofs
+
+   ====  ==================================================  =================  =================
+   Id    Condition                                           Assumed by         Proven by
+   ====  ==================================================  =================  =================
+   P1    After a first reset of eight cycles, every reset    every harness      ``top_guarantee``
+         pulse at the feet and the tiles lasts eight
+         cycles.
+   P2    ``cfg_tap_write`` is low at a tile's pins when the  ``tile_foot``      ``top_guarantee``
+         tile's ``rst_n`` was low two cycles earlier, so no
+         tap write reaches a tile in its first cycle out
+         of reset.
+   P3    When foot 0's reset register has been low for two   ``foot_cursor``    ``top_guarantee``
+         cycles, its sample row, error signs, tap strobes,
+         tap select and tap value are zero.
+   P4    Seen from the tiles, the mutated foot 0 differs     ``foot_pair``      ``foot_cursor``
+         only in ``cfg_enable``, ``cfg_adapt`` and
+         ``cfg_mu`` in the tiles' first cycle out of reset,
+         where the reference foot drives zeros, and in
+         ``cfg_tap_select`` and ``cfg_tap_data`` while no
+         write strobe is set.
+   ====  ==================================================  =================  =================
+
+5.2 Results
+-----------
+
+The runs are listed in the following table. Cycles are counted from the
+start of the harness, and in every counterexample the reset input is low in
+cycles 0 to 7. Tile mutant 32 sets bit 6 of the reset value of symbol 22's
+running sum, top mutant 95 inverts the error valid bit into a foot's
+repeater, and top mutant 24 holds the core registers' reset copy inactive.
+The bench kills all three.
+
+.. table:: Table 5.2 Proof runs
+
+   ======================  ===========  ================  ==========  ===========================================
+   Run                     Harness      Copy              Assumes     Result
+   ======================  ===========  ================  ==========  ===========================================
+   ``tile_free``           tile         tile survivor     P1          disproven, sums differ in cycle 14
+   ``tile_foot``           tile         tile survivor     P1, P2      proven in 329 s
+   ``tile_killed``         tile         tile mutant 32    P1, P2      disproven, sums differ in cycle 8
+   ``foot_free``           foot         top survivor      P1          disproven, rows differ in cycle 10
+   ``foot_cursor``         foot         top survivor      P1, P3      proven in 2 s
+   ``foot_killed``         foot         top mutant 95     P1, P3      disproven, error valid differs in cycle 12
+   ``foot_pair``           tile pair    RTL               P1, P4      undecided at 1,700 s, ``tap_data`` proven
+   ``foot_pair_bounded``   tile pair    RTL               P1, P4      no difference through cycle 15 (stopped)
+   ``foot_pair_killed``    tile pair    tile mutant 32    P1, P4      disproven, sums differ in cycle 8
+   ``top_guarantee``       top          RTL               rst_n rule  P1, P2 and P3 proven in 4 s
+   ``top_foot_0_held``     top          top survivor      rst_n rule  P2 fails at cluster 0 in cycle 2
+   ``top_core_regs_held``  top          top mutant 24     rst_n rule  P3 fails in cycle 3
+   ======================  ===========  ================  ==========  ===========================================
+
+With its pins free, the tile survivor is visible at the tile. In the
+counterexample of ``tile_free`` the tile leaves reset in cycle 9 and a tap
+write of 0x7800 arrives in that cycle. The tile is enabled at offset 13 in
+cycle 10, its coefficient is 60 from cycle 12, and in cycle 12 the rotator
+takes the mutated bit from window row 4 into symbol 6. Symbol 6 of
+``sum_out_data`` then reads 0x80 against 0x44 in cycle 14. At the top the
+column foot clears its strobes together with the tile (P2), and under P2
+``tile_foot`` proves the outputs equal in every cycle. The sixteen mutated
+tiles have registered outputs, so the top's outputs agree in every cycle
+after reset as well. The tile survivor is therefore proven equivalent at the
+top, and only there.
+
+With its inputs free, the mutated foot 0 passes on the inputs of its last
+reset cycle. In ``foot_free`` a row presented in cycle 9 is launched in cycle
+10, the tiles' first cycle out of reset. At the top those inputs come from
+registers that the core reset clears in step with the foot (P3), and under
+P3 ``foot_cursor`` proves that the tiles see only the control-side enables
+and step size one cycle early (P4). Whether the tiles ignore that is not
+decided. ``foot_pair`` proved ``tap_data`` equal but stopped undecided on
+``sum_out_data``, and ``foot_pair_bounded`` found no difference through
+cycle 15, six cycles after the tiles' first cycle out of reset, before it was
+stopped. The top survivor is therefore not proven, and it stays a
+survivor.
+
+Each passing run was seen to fail on a bad input. ``tile_foot``,
+``foot_cursor`` and ``foot_pair`` report a difference for a mutant that the
+bench kills, and the top conditions fail with foot 0's reset held or with the
+core registers' reset held. Scan shift, the control clock domain and the
+units cut out of ``top_guarantee`` were not covered.
