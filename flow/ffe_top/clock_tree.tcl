@@ -292,3 +292,75 @@ proc balance_groups {clock groups corner tolerance ceiling} {
     }
     return [list $added [expr {$latest - $early}]]
 }
+
+# Sinks below a tap: register clock pins, a tile's clock pin or a FIFO
+# macro's clock pins, through the buffers and inverters of its subtree
+proc tap_sinks {tap} {
+    set sinks {}
+    set frontier [list [[$tap findITerm Y] getNet]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst   [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential]} {
+                    lappend sinks [iterm_name $iterm]
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $sinks
+}
+
+# One round of delay buffers ahead of the taps on the routed tree, from the
+# parasitics already loaded. Groups are found by the taps' names, as the
+# clock stage made them; the target follows balance_groups.
+proc balance_routed {clock corner tolerance ceiling per_buffer} {
+    set block    [ord::get_db_block]
+    set internal [tile_insertion]
+    set groups   {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^clk_tap_[0-9]+$} $name]} {
+            set offset 0.0
+        } elseif {[string match *_clk_tap $name]} {
+            set offset [expr {[[[$block findInst [string range $name 0 end-8]] getMaster] getName] eq "ffe_tile" ? $internal : 0.0}]
+        } else {
+            continue
+        }
+        set sinks [tap_sinks $inst]
+        if {![llength $sinks]} { error "clock tap $name drives no sink" }
+        lappend groups [list $inst $sinks $offset]
+    }
+    set means {}
+    foreach group $groups {
+        lassign $group tap pins offset
+        lappend means [expr {[mean_arrival $clock $pins $corner] + $offset}]
+    }
+    set target [expr {min($ceiling, [tcl::mathfunc::max {*}$means])}]
+    set added 0
+    foreach group $groups mean $means {
+        set tap [lindex $group 0]
+        set gap [expr {$target - $mean}]
+        set count [expr {$gap < $tolerance ? 0 : max(0, int(round($gap / $per_buffer - 0.2)))}]
+        puts [format "  %-34s %4d sinks  %6.1f ps  %d delay buffers" [$tap getName] [llength [lindex $group 1]] $mean $count]
+        lassign [$tap getLocation] x y
+        set location [list [expr {double($x) / [dbu]}] [expr {double($y) / [dbu]}]]
+        for {set index 0} {$index < $count} {incr index} {
+            set name [$tap getName]_eco_delay_$added
+            insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins [$tap getName]/A] \
+                -location $location -buffer_name $name -net_name ${name}_net
+            incr added
+        }
+    }
+    puts [format "%s: group means %.1f to %.1f ps against %.1f, %d delay buffers" \
+        $clock [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $added]
+    return $added
+}

@@ -31,6 +31,39 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# A tie cell whose one load moved after global placement stays behind on
+# a long wire (on the first route of the west-region floorplan, 1.65 ns of
+# slew on a reset gate's set pin). Each goes beside its load and is
+# legalized with the new cells.
+set ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads [$load getInst] }
+        }
+    }
+    if {[llength $loads] != 1} continue
+    lassign [$inst getLocation] x y
+    lassign [[lindex $loads 0] getLocation] load_x load_y
+    if {abs($x - $load_x) + abs($y - $load_y) < 10 * [[ord::get_db_tech] getDbUnitsPerMicron]} continue
+    $inst setLocation $load_x $load_y
+    dict unset masters [$inst getName]
+    incr ties
+}
+puts "tie cells moved beside their loads: $ties"
+
+# The clock stage balanced the tap groups on placement estimates. On the
+# first routed top, the FIFO read clocks came 108 ps ahead of the tiles'
+# latest flip-flops, so each group that the extracted tree brings in more
+# than 10 ps early takes delay buffers ahead of its tap, at 17.4 ps a
+# buffer as the clock stage measured.
+source flow/ffe_top/clock_tree.tcl
+set_propagated_clock [all_clocks]
+balance_routed clk slow 10.0 [expr {270.0 + [tile_insertion]}] 17.4
+
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations

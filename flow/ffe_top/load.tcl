@@ -62,13 +62,11 @@ proc load_top_stage_corners {name} {
 }
 
 # Routing layers and global-route capacity, for the global route and the
-# ECO stage. The south band carries the running sum from C2 to C1 (430
-# bits), the sample rows and the FIFO cascade east and west over the FIFO
-# macros, which block M1 to M4, so M6 is its only horizontal layer over
-# them. At 25% on M6 the global route overflowed by 131,000 there and put
-# long segments on M2 (one 480 um net at 947 ps), and read -615 ps of setup.
-# With M6 at its full capacity and M4 at 10% it finished without overflow
-# and read -289 ps.
+# ECO stage. The capacities were set when the FIFO macros stood in the south
+# band, where M6 was the only horizontal layer over them: at 25% on M6 the
+# global route overflowed by 131,000 and read -615 ps of setup, and with M6
+# at its full capacity and M4 at 10% it had no overflow. With the macros in
+# the west region the same capacities route without overflow.
 proc set_top_routing_layers {} {
     set_routing_layers -signal M2-M7 -clock M5-M7
     set_global_routing_layer_adjustment M2-M7 0.25
@@ -100,9 +98,8 @@ proc clock_port {net} {
 # ----------------------------------------------------------------------------
 
 # Every size follows from the tile outline. The tiles form four columns of
-# four with channels between them, over a south band as deep as a FIFO macro
-# and its hold buffers and under a north band, and the die is three times as
-# wide as it is high.
+# four with channels between them, over a south band and under a north band,
+# and the die is three times as wide as it is high.
 proc top_outline {} {
     set site_width  0.054
     set row_height  0.270

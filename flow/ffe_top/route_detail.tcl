@@ -10,15 +10,19 @@ load_top_stage 5_1_grt
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 file mkdir $::env(BUILD_DIR)/reports
-# The first routed top's router went from 157,324 markers to 8,295 in its
-# first two iterations (20 to 25 minutes each on 12 threads, 23 GB). On the
-# top of commit 591fe4f's RTL with the resistance-aware global route, the
-# first eight iterations took 72 minutes on 12 threads and left 364 markers;
-# the next five took 13, 4, 12, 14 and 19 minutes for 331, 278, 249, 239 and
-# 234, most of them M6 shorts that did not move. The route ends after the
-# pass numbered 8 (the ninth, 331 markers there): the ECO stage routes
-# again, and the markers left are counted.
-detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -verbose 1 -droute_end_iter 8
+# With the FIFO macros in the south band, the router kept 331 markers
+# after nine passes, all at the macros' pin edges, and the next five passes
+# took 13 to 19 minutes each for little gain. With the macros in the west
+# region the route is expected to end on its own with no marker; the bound
+# of 24 passes only stops a route that does not converge.
+# ROUTE_END_ITER bounds a diagnostic route, which then writes its markers
+# after every pass.
+set route_args [list -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -verbose 1 -droute_end_iter 24]
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+    lset route_args end $::env(ROUTE_END_ITER)
+    lappend route_args -drc_report_iter_step 1
+}
+detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------------
 # Fill

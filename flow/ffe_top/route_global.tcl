@@ -31,21 +31,53 @@ pin_access
 # wire on M7, and its worst paths ran through 250 to 390 ps of M4 and M5 wire
 # up the column channels, where no buffer can stand. The resistance-aware
 # mode moves the most critical tenth of the nets to the upper layers.
-global_route -congestion_report_file $congestion -verbose -allow_congestion -congestion_iterations 10 \
-    -resistance_aware -critical_nets_percentage 10
+# GRT_RESISTANCE_AWARE=0 routes without it.
+set route_args [list -congestion_report_file $congestion -verbose -allow_congestion -congestion_iterations 10]
+if {![info exists ::env(GRT_RESISTANCE_AWARE)] || $::env(GRT_RESISTANCE_AWARE)} {
+    lappend route_args -resistance_aware -critical_nets_percentage 10
+}
+puts "global_route $route_args"
+global_route {*}$route_args
+
+estimate_parasitics -global_routing
+puts "after global route\n[corner_slacks]"
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance get margins, since the first routed top had 486 pins
+# over the slew limit on long repair wires that the estimates had passed.
+# Setup is repaired on the worst paths only, and hold at the fast corner.
+# On the rerouted top (resistance-aware route) repair_design stopped in the
+# resizer's incremental reroute with GRT-0183, a heap underflow in the 3D
+# maze route that the router's maintainers track as a bug; the stage then
+# fails here, naming it, rather than going on without repair.
+if {[catch {
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 60
+    repair_timing -hold -hold_margin 10 -allow_setup_violations
+} message]} {
+    puts "repair after global route stopped: $message"
+    exit 1
+}
+detailed_placement
+check_placement -verbose
+global_connect
+
+# The resizer reroutes the nets it changes incrementally, and that route is
+# not resistance-aware: on the first placement of the west-region FIFOs it
+# put tap_data's channel segments back on M3 and M5 (385 ps on one wire) and
+# took setup at SS from -33.4 to -239.4 ps. The repaired design is therefore
+# routed again in full.
+global_route {*}$route_args
+estimate_parasitics -global_routing
+puts "after repair and a second global route\n[corner_slacks]"
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-puts "after global route\n[corner_slacks]"
-
-# Timing is not repaired here. With the resistance-aware route, repair_design
-# stopped in its incremental reroute with GRT-0183 (heap underflow during 3D
-# maze routing, on a foot net that the clock stage's repair had made), and
-# the route alone read -31.9 ps of setup at SS and -1.4 ps of hold at FF.
-# The ECO stage repairs slew, setup and hold on extracted parasitics.
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
