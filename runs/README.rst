@@ -16,34 +16,39 @@ runs with a tree. The DRC column counts the router's markers.
 
 .. table:: Table 1 Runs
 
-   ============================  =======  ============  =========  ==========  =======  ========  =====  ============================
-   Run                           Commit   Stage         WNS (ps)   TNS (ps)    Hold     Overflow  DRC    Area
-   ============================  =======  ============  =========  ==========  =======  ========  =====  ============================
-   first synthesis               4d1850d  synthesis     \-         \-          \-       \-        \-     tile 2,677 um2 at T = 1
-   tile slice placement          e91a45a  placement     +10.9      0           \-       \-        \-     tile 102.6 x 51.3 um
-   tile placed timing            e91a45a  placement     +23.9      0           \-       \-        \-     22,418 cells, 57.5% start
-   top placement regions         4e69d25  placement     -312.9     -67,610     \-       \-        \-     interim tile model
-   top placed timing             89cfd3d  placement     -66.4      -13,568     +8.3     \-        \-     860.2 x 286.7 um, 27,595 top cells
-   top placed timing, rerun      89cfd3d  placement     -34.0      -6,561      +7.8     \-        \-     same outline
-   tile routed, run 1            37a755f  ECO, routed   +9.5       0           +11.7    0         0      sign-off FAIL (slew)
-   tile routed, run 2            a99cd3a  sign-off      +11.0      0           +11.3    0         0      SIGNOFF PASS
-   top placed, reset copies      694bd5e  placement     -42.9      -117        +8.8     \-        \-     27,933 top cells
-   top clock trees, trial 2      694bd5e  clock tree    -281.6     \-          -195.2   \-        \-     builder's macro tree
-   top clock trees, trial 4      694bd5e  clock tree    -162.9     \-          -94.2    \-        \-     tiles' own tree
-   top clock trees, trial 5      cd7b8fa  clock tree    -73.7      \-          +0.5     \-        \-     built distribution, repaired
-   top global route, built tree  c3e5bbb  global route  -210.0     \-          -20.9    0         \-     M6 at full capacity
-   top routed, built tree        c3e5bbb  sign-off      -251.6     -36,850     -21.4    0         496    sign-off FAIL (see pending)
-   tile routed, run 3            1e5501c  sign-off      +11.0      0           +11.3    0         0      SIGNOFF PASS, same as run 2
-   top rerouted, placement       58144e8  placement     -133.0     -16,952     +7.7     \-        \-     28,168 top cells
-   top rerouted, clock tree      58144e8  clock tree    -47.8      \-          +7.4     \-        \-     1,815 hold buffers
-   top rerouted, global route    58144e8  global route  -27.6      \-          -3.1     0         \-     no repair after the tree
-   top rerouted                  58144e8  sign-off      -173.5     -46,263     -33.8    0         331    parts; FAIL (see pending)
-   ============================  =======  ============  =========  ==========  =======  ========  =====  ============================
+   ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
+   Run                           Commit   Stage         WNS (ps)   TNS (ps)    Hold     Overflow  DRC     Area
+   ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
+   first synthesis               4d1850d  synthesis     \-         \-          \-       \-        \-      tile 2,677 um2 at T = 1
+   tile slice placement          e91a45a  placement     +10.9      0           \-       \-        \-      tile 102.6 x 51.3 um
+   tile placed timing            e91a45a  placement     +23.9      0           \-       \-        \-      22,418 cells, 57.5% start
+   top placement regions         4e69d25  placement     -312.9     -67,610     \-       \-        \-      interim tile model
+   top placed timing             89cfd3d  placement     -66.4      -13,568     +8.3     \-        \-      860.2 x 286.7 um, 27,595 top cells
+   top placed timing, rerun      89cfd3d  placement     -34.0      -6,561      +7.8     \-        \-      same outline
+   tile routed, run 1            37a755f  ECO, routed   +9.5       0           +11.7    0         0       sign-off FAIL (slew)
+   tile routed, run 2            a99cd3a  sign-off      +11.0      0           +11.3    0         0       SIGNOFF PASS
+   top placed, reset copies      694bd5e  placement     -42.9      -117        +8.8     \-        \-      27,933 top cells
+   top clock trees, trial 2      694bd5e  clock tree    -281.6     \-          -195.2   \-        \-      builder's macro tree
+   top clock trees, trial 4      694bd5e  clock tree    -162.9     \-          -94.2    \-        \-      tiles' own tree
+   top clock trees, trial 5      cd7b8fa  clock tree    -73.7      \-          +0.5     \-        \-      built distribution, repaired
+   top global route, built tree  c3e5bbb  global route  -210.0     \-          -20.9    0         \-      M6 at full capacity
+   top routed, built tree        c3e5bbb  sign-off      -251.6     -36,850     -21.4    0         496     sign-off FAIL (see pending)
+   tile routed, run 3            1e5501c  sign-off      +11.0      0           +11.3    0         0       SIGNOFF PASS, same as run 2
+   top rerouted, placement       58144e8  placement     -133.0     -16,952     +7.7     \-        \-      28,168 top cells
+   top rerouted, clock tree      58144e8  clock tree    -47.8      \-          +7.4     \-        \-      1,815 hold buffers
+   top rerouted, global route    58144e8  global route  -27.6      \-          -3.1     0         \-      no repair after the tree
+   top rerouted                  58144e8  sign-off      -173.5     -46,263     -33.8    0         331     parts; FAIL (see pending)
+   top west FIFOs, no heads      002716b  placement     -48.8      -1,885      +38.5    \-        \-      registers left at the feet
+   top west FIFOs, placement     002716b  placement     -55.9      -7,933      +38.7    \-        \-      FIFO macros in the west
+   top west FIFOs, clock tree    002716b  clock tree    -40.5      \-          +4.2     \-        \-      1,578 hold buffers
+   top west FIFOs, global route  1daad4e  global route  -10.3      \-          +4.5     0         \-      repaired, routed again
+   top west FIFOs, route         1daad4e  route         \-         \-          \-       0         13,695  stopped after 4 passes
+   ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
 ``tile_placed_timing.rst``, ``top_placement_regions.rst``,
 ``top_placed_timing.rst``, ``tile_routed.rst``, ``top_clock_tree.rst``,
-``top_routed.rst``, ``top_rerouted.rst``. Layout pictures: ``ffe_tile_placed.png``,
+``top_routed.rst``, ``top_rerouted.rst``, ``top_west_fifos.rst``. Layout pictures: ``ffe_tile_placed.png``,
 ``ffe_tile_routed.png``, ``ffe_top_placed.png`` and ``ffe_top_routed.png``
 (the rerouted top). The sign-off figures
 that ``signoff run --record`` keeps are in ``signoff.csv``.

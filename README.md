@@ -27,18 +27,24 @@ The specification is `doc/specification.rst`, the ports and registers are in
 The tile (`ffe_tile`) is **signed off**: `signoff run signoff/ffe_tile.toml`
 gave SIGNOFF PASS in both modes on the routed tile (runs/tile_routed.rst),
 and a rebuild from an empty build folder at commit 1e5501c (run 3) gave
-the same figures and SIGNOFF PASS again.
-The top (`ffe_top`) is **not signed off**. It was first routed to GDS on
-its built clock distribution (runs/top_routed.rst; flow of commit
-c3e5bbb) and then rebuilt on the revised search compare (RTL of commit
-591fe4f) and the revised flow of commit 58144e8 through routing, GDS and
-`signoff run` in both modes, in parts with `--only` (runs/top_rerouted.rst,
-"top rerouted"); its DRC part was stopped unfinished, and its `routing`,
-`rtl` and `levels` checks had not ended when the records were written.
-That route has no timing repair after the clock stage and the ECO stage
-has not yet run on it; its misses are in `signoff/pending`. The RTL is
-frozen at commit 694bd5e, with one change since (see below).
+the same figures and SIGNOFF PASS again. The slice check passes on that
+tile's final database (runs/tile_slice_placement.rst).
 
+The top (`ffe_top`) is **not signed off**. Its last sign-off, in parts with
+`--only`, was on the rerouted top (runs/top_rerouted.rst: RTL 591fe4f,
+flow 58144e8), whose FIFO macros stood in the south band. Its figures are
+the ones in the table below and in `signoff/pending`. Since then the top's
+floorplan has been revised (commit 002716b, runs/top_west_fifos.rst): the
+nine FIFO macros stand in the west region, the power grid keeps its M5 VDD
+stripes over the rows under the tile array, port buffers stand at their
+pins and the column configuration registers at the column heads. On that
+floorplan the global route ends without overflow at -10.3 ps of setup at
+SS and +4.5 ps of hold at FF after repair, and the grid's own drop check
+reads 0.71% on VDD where the previous grid read 32.2%. Its detailed route
+does not converge: 53,730, 26,517, 24,524 and 13,695 markers after the
+first four passes, spread over M2 to M4 (runs/top_west_fifos.rst), so no
+routed database of the revised floorplan has reached sign-off yet. The RTL
+is frozen at commit 694bd5e, with one change since (see below).
 ![Routed top level](runs/ffe_top_routed.png)
 
 The targets against the measured results are given below. Each figure names
@@ -75,57 +81,49 @@ scripts below confirm them.
 
 Open, in the order they come next:
 
-- The power grid's cut at the tiles' sum pins
-  (`flow/ffe_top/supply_stubs.tcl`, in the power-grid stage since commit
-  e70fd5f) takes the M5 VDD stripes off the four rows just south of the
-  tile array: on the rerouted top VDD drops 30.6% there against 2%
-  (runs/top_rerouted.rst). The cut must leave a stripe or a strap over
-  each row, for example by ending the stripes at the last row's edge
-  rather than at an M6 stripe.
-- The rerouted top's LVS finds 46 shorts, VDD to VSS among them, at the
-  router's markers around the FIFO macros (next item but one).
-- The ECO stage (`flow/ffe_top/eco.tcl`) has not yet run on the rerouted
-  top (runs/top_rerouted.rst). The route there carries no timing repair
-  after the clock stage (repair_design stopped with GRT-0183 in its
-  incremental reroute), so its slack is the route's alone: -173.5 ps at
-  SS and -33.8 ps of hold at FF in the flow's report. Its worst path is a
-  core register driving FIFO 2's read address through one buffer on 75.5
-  fF of wire (431 ps), into a macro whose read clock arrives 108 ps
-  before the launch.
-- The rerouted top's 331 router markers all lie in the south band, at the
-  left-edge pins of the FIFO 2 and FIFO 3 macros (x 250 to 450 um, y under
-  40 um): 102 M6 shorts among them, 257 of the 331 on nets of the FIFO
-  RAM wrappers and 58 with a supply net. Over the macros M6 is the only
-  horizontal layer, and the macros' pins all face one edge. In a first
-  route, stopped in its thirteenth pass, four of the five passes after the
-  eighth took 12 to 19 minutes each and together took the markers from
-  364 to 234. The floorplan of the south band (pin edge, channel beside
-  it) is the likely cure; not yet tried.
-- Setup across the array: the search controller's threshold compare is
-  now two signed compares, but its path from a tile's `tap_data` up a
-  column channel still misses (-149.3 ps at SS in the flow's report, 349
-  ps of that on one buffered channel wire), as do the AXI registers to
-  the column feet's `cfg_step` (-148.0 ps).
+- The revised top's detailed route does not converge. Its markers fell
+  from 53,730 to 13,695 over four passes of about 12 to 29 minutes each,
+  on M2 to M4 across the die, with 36 M1 spacing markers that did not
+  move; the rerouted top's route had 6,687 after its second pass. Its
+  global route has no overflow. The markers' locations and cause are in
+  runs/top_west_fifos.rst as far as the diagnostic route found them.
+- Sign-off of the revised top: IR drop (the grid's own drop check reads
+  0.71% on VDD, sign-off's `ir` needs a routed database), LVS and DRC
+  (the 46 shorts and 331 markers of the rerouted top stood at the south
+  band's FIFO pin edges, which the revision removed) are not yet judged.
+- The ECO stage (`flow/ffe_top/eco.tcl`) has not run on a routed top. It
+  now also balances the clock tap groups on the extracted tree and moves
+  tie cells beside their loads; both are untried on a routed database.
+- Long wires across the tile array: after the global route, nets that
+  cross the array in a column channel run on M3 (224 to 248 um of guide
+  on M3 for `tap_data` of the lower tiles, the scan outputs of C1's top
+  tile and configuration strobes from a column head), with 450 to 674 ps
+  of slew at the next repeater against 320. Two global-route trials did
+  not help: a 30% critical share for the resistance-aware layer
+  assignment (312 slew misses against 325) and M3 and M5 halved over the
+  array (86,527 overflows at the tiles' west pin edges).
+- Review findings F1 to F3 of the floorplan revision (design review
+  section 4): the column heads are reset from the foot's copy across the
+  array, the FIFO read address from the north band has no budget, and
+  nothing keeps the cascade rows off the stacks' pin edges on M6.
 - Clock: on the rerouted top the skew over all sinks is 118.3 ps at SS
   against 100, the FIFO macros' read clocks earliest (334 ps against the
   tiles' flip-flops at up to 452 ps), and the top's share to six tiles'
   clock pins 282.7 to 307.2 ps against 280; clock-pin slew 73.4 ps at TT
-  on 2 pins against 60 (first routed top: 158 ps, 296 to 357 ps, 81
-  pins).
-- Slew: long wires up the column channels, where no buffer can stand, and
-  over the FIFO macros in the south band.
-- The south band is the top's routing bottleneck: over the FIFO macros M6
-  is its only horizontal layer. The global route passes only with M6 at
-  full capacity.
-- The top's own logic synthesizes to 28,168 cells (27,933 at the freeze)
-  against the 16,000 planned, within the 32,000 ceiling.
-- One tile mutant survives (the reset value of window row 2 of symbol 19,
-  bit 0), and one top mutant (the reset copy of column foot 0 held
-  inactive). Both rest on cycle arithmetic that no port can see them; no
-  proof tool decided either.
-- With SEARCH_DWELL below about the number of searched tiles, the search's
-  lowest-tile-first move can starve the higher tiles. The specification does
-  not yet state a minimum.
+  on 2 pins against 60.
+- One tile mutant survives (the reset value of window row 2 of symbol
+  19, bit 0), and one top mutant (the reset copy of column foot 0 held
+  inactive). Formal proofs (`verify/equivalence/run.sh`, design review
+  section 5) show the tile mutant visible at the tile's own pins: a tap
+  write in the tile's first cycle out of reset exposes it. It is proven
+  equivalent at the top, because the column foot holds tap writes off in
+  that cycle. The top mutant lets the cursor tiles take the control-side
+  enables and step size one cycle early after a core reset. That the
+  tiles ignore this is undecided: PDR stopped at 1,700 s, and a bounded
+  check found no difference through cycle 15.
+- The bench case at the SEARCH_DWELL minimum (`search_dwell`, 15 with
+  every cluster searched, specification 6.6) runs under `make bench`
+  only: the sign-off bench already lists its limit of twelve runs.
 
 ## RTL freeze
 
@@ -154,7 +152,9 @@ hours on 8 cores.
 The project needs these tools on the path: `signoff` (the sign-off command,
 which makes every sign-off check), OpenROAD-flow-scripts at `$FLOW_HOME`
 (with OpenROAD and Yosys with `read_slang`), Verilator, Icarus Verilog, and
-Python 3 with NumPy. KLayout is used for layout pictures.
+Python 3 with NumPy. KLayout is used for layout pictures. The equivalence
+proofs of the surviving mutants (`make equivalence`, outside CI) need
+SymbiYosys with the ABC and Z3 engines.
 
 ## Tests
 
@@ -186,8 +186,9 @@ signoff`.
 | `flow/` | synthesis script, constraints and Tcl stages of both levels |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `scripts/` | the project's own checks |
+| `verify/` | formal equivalence proofs of the surviving mutants |
 | `runs/` | run table, run records and layout pictures |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 
 ## Hand-off views
 
