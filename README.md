@@ -39,9 +39,9 @@ nine FIFO macros stand in the west region, the power grid keeps its M5 VDD
 stripes over the rows under the tile array, port buffers stand at their
 pins and the column configuration registers at the column heads. On that
 floorplan the global route ends without overflow at -10.3 ps of setup at
-SS and +4.5 ps of hold at FF after repair, and the grid's own drop check
-reads 0.71% on VDD where the previous grid read 32.2%. Its detailed route
-does not converge: 53,730, 26,517, 24,524 and 13,695 markers after the
+SS and +4.5 ps of hold at FF after repair, and sign-off's IR check passes
+(1.30% against 2%, where the previous grid dropped 30.6%). Its detailed
+route does not converge: 53,730, 26,517, 24,524 and 13,695 markers after the
 first four passes, spread over M2 to M4 (runs/top_west_fifos.rst), so no
 routed database of the revised floorplan has reached sign-off yet. The RTL
 is frozen at commit 694bd5e, with one change since (see below).
@@ -69,7 +69,7 @@ the run and the commit that made it.
 | Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: rerouted top; tile: run 3) |
 | Insertion 595 ps, skew 100 ps | | latest 466.1 ps; skew 118.3 ps at SS (FIFO 3 read clock 334 ps to tile flip-flops 452 ps), 102.4 at TT, 100.4 at FF; top share to tile pins 249.5 to 307.2 ps against 280 (six tiles over) | `scripts/clock_tree.sh` on the rerouted top |
 | Flat setup and hold | met | -173.5 ps at SS (731 endpoints), hold -33.8 ps at FF (36 endpoints) | `scripts/flat_timing.sh` on the rerouted top |
-| Top static IR drop | 2% per rail | VDD 30.6% in four rows south of the tile array, where the grid's cut at the sum pins took their stripes; VSS passes (the first routed top: 1.42% VDD, 1.32% VSS) | top sign-off `ir`, rerouted top (runs/top_rerouted.rst) |
+| Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top SLVT share | at most 32% | 20.92% of the top's own cells | `scripts/layout_checks.sh top` on the rerouted top's final database |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst |
 | Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels | `signoff run --only mutants` in `make ci` |
@@ -85,12 +85,15 @@ Open, in the order they come next:
   from 53,730 to 13,695 over four passes of about 12 to 29 minutes each,
   on M2 to M4 across the die, with 36 M1 spacing markers that did not
   move; the rerouted top's route had 6,687 after its second pass. Its
-  global route has no overflow. The markers' locations and cause are in
-  runs/top_west_fifos.rst as far as the diagnostic route found them.
-- Sign-off of the revised top: IR drop (the grid's own drop check reads
-  0.71% on VDD, sign-off's `ir` needs a routed database), LVS and DRC
-  (the 46 shorts and 331 markers of the rerouted top stood at the south
-  band's FIFO pin edges, which the revision removed) are not yet judged.
+  global route has no overflow. After the second pass, 13,885 of 25,014
+  markers lay in the north band, most at the column heads of C2 and C1
+  and the register file beside them, and 7,770 in the slicer's corner of
+  the east region: the densest places of the placement
+  (runs/top_west_fifos.rst). The next route leaves the configuration
+  registers at the column feet and spreads the slicer's corner.
+- Sign-off of the revised top: LVS and DRC (the 46 shorts and 331
+  markers of the rerouted top stood at the south band's FIFO pin edges,
+  which the revision removed) are not yet judged. Its IR drop passes.
 - The ECO stage (`flow/ffe_top/eco.tcl`) has not run on a routed top. It
   now also balances the clock tap groups on the extracted tree and moves
   tie cells beside their loads; both are untried on a routed database.
