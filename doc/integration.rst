@@ -350,12 +350,16 @@ the following table.
    Top, routed on the built tree      1.42%            1.32%            2%     run record "top routed"
    Top, rerouted                      30.6% (214 mV)   1.32%            2%     run record "top rerouted", previous
                                                                                floorplan
+   Top, revised grid                  at most 1.30%    at most 1.30%    2%     run record "top west FIFOs",
+                                                                               diagnostic route
    =================================  ===============  ===============  =====  ======================================
 
 The 30.6% on the rerouted top lies in the four rows just south of the tile
 array, whose M5 VDD stripes the grid's cut at the tiles' sum pins had
-removed. It is an open item (section 10). Its VSS figure is read from the
-log of the sign-off ``ir`` check, and the run record gives only a pass.
+removed. The revised grid ends those stripes at the last row, and the
+sign-off ``ir`` check passes on it at 1.30% (9.1 mV) on the worse rail.
+The rerouted top's VSS figure is read from the log of its sign-off ``ir``
+check, and its run record gives only a pass.
 
 The power that each instance draws in the analysis is given in the following
 table.
@@ -418,7 +422,6 @@ run.
                            top (run record "top routed") 505 of 2,523 windows failed, at
                            the tiles' sum pins.
    ``ffe_top:lvs``         46 shorts, VDD to VSS among them
-   ``ffe_top:ir``          VDD drop 30.6% against 2% (section 8)
    ``ffe_top:record``      no recorded figures, since the sign-off ran in parts
    ``clock_tree``          skew 118.3 ps at SS against 100. The top's share to six
                            tiles' clock pins is 282.7 to 307.2 ps at SS, against 280.
