@@ -49,6 +49,7 @@ Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
 ``tile_placed_timing.rst``, ``top_placement_regions.rst``,
 ``top_placed_timing.rst``, ``tile_routed.rst``, ``top_clock_tree.rst``,
 ``top_routed.rst``, ``top_rerouted.rst``, ``top_west_fifos.rst``. Layout pictures: ``ffe_tile_placed.png``,
-``ffe_tile_routed.png``, ``ffe_top_placed.png`` and ``ffe_top_routed.png``
-(the rerouted top). The sign-off figures
+``ffe_tile_routed.png``, ``ffe_top_placed.png``, ``ffe_top_routed.png``
+(the rerouted top) and ``ffe_top_west_routed.png`` (the revised top's
+diagnostic route). The sign-off figures
 that ``signoff run --record`` keeps are in ``signoff.csv``.

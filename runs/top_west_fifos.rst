@@ -187,6 +187,11 @@ there. The next route therefore leaves the configuration registers at the
 column feet, where finding F1 of the floorplan review also puts their
 reset, and spreads the slicer's corner before routing.
 
+The layout of the diagnostic route is in ``ffe_top_west_routed.png``
+(``flow/ffe_top/image.tcl`` with ``IMAGE_STAGE=5_2_route`` in the build
+folder above, reduced to 16 colours), with the FIFO stacks and their
+channels at the left.
+
 Not run
 -------
 
