@@ -34,7 +34,10 @@ foreach inst [$block getInsts] {
 # A tie cell whose one load moved after global placement stays behind on
 # a long wire (on the first route of the west-region floorplan, 1.65 ns of
 # slew on a reset gate's set pin). Each goes beside its load and is
-# legalized with the new cells.
+# legalized with the new cells. Loads in a tile or a FIFO macro are left
+# out: those never move after the floorplan, and their origin is a corner
+# of the block, not the pin (on the padded route all 1,228 ties moved were
+# such loads, and legalization carried some up to 115.5 um).
 set ties 0
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
@@ -46,6 +49,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {[llength $loads] != 1} continue
+    if {[[[lindex $loads 0] getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
     lassign [[lindex $loads 0] getLocation] load_x load_y
     if {abs($x - $load_x) + abs($y - $load_y) < 10 * [[ord::get_db_tech] getDbUnitsPerMicron]} continue
