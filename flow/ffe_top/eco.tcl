@@ -20,6 +20,29 @@ puts "routed, extracted\n[corner_slacks]"
 
 set block [ord::get_db_block]
 
+# Nets created or changed since a net_pins snapshot have no extraction, and
+# the timer, with no estimate made in this session, leaves them bare (their
+# pins alone, EST-0027). On the padded route the stage's worst hold miss
+# after its route (-20.6 ps at FF) was captured below a split clock leaf
+# whose new net the hold repair had timed bare. Each such net gets the
+# placement estimate; the extraction stays on all others.
+# Setting the estimate as the session's source instead stops the repair
+# below (EST-0104 in insert_buffer, GRT-0703 or RSZ-0074 in repair_timing).
+proc estimate_changed_nets {before} {
+    set changed {}
+    dict for {name terms} [net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+            lappend changed $name
+        }
+    }
+    set nets [join [lmap name $changed { get_nets -quiet $name }]]
+    if {[llength $nets] != [llength $changed]} {
+        error "changed nets: [llength $nets] found by the timer of [llength $changed]"
+    }
+    foreach net $nets { est::estimate_parasitic_net $net }
+    return [llength $nets]
+}
+
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
@@ -72,6 +95,8 @@ source flow/ffe_top/clock_tree.tcl
 set_propagated_clock [all_clocks]
 balance_routed clk slow 10.0 [expr {270.0 + [tile_insertion]}] 17.4
 split_slow_leaves 55.0
+puts "nets estimated after the clock edits: [estimate_changed_nets $before]"
+puts "clock edits\n[corner_slacks]"
 
 # Repair stays off the nets that run over the array (array_through_nets in
 # flow/ffe_top/load.tcl), whose buffers could only stand at the band edges.
@@ -82,7 +107,9 @@ if {![llength $over] || [llength $through] != [llength $over]} {
 }
 set_dont_touch $through
 puts "nets over the array kept from repair: [llength $through]"
+set mid [net_pins]
 repair_design -slew_margin 20 -cap_margin 10
+puts "nets estimated after the slew repair: [estimate_changed_nets $mid]"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 unset_dont_touch $through
