@@ -111,7 +111,9 @@ set mid [net_pins]
 repair_design -slew_margin 20 -cap_margin 10
 puts "nets estimated after the slew repair: [estimate_changed_nets $mid]"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# On the routability-driven route the input ports' hold at FF went from
+# +10.0 ps before the stage's route to -15.1 ps after it
+repair_timing -hold -hold_margin 30 -allow_setup_violations
 unset_dont_touch $through
 
 set held {}
@@ -136,7 +138,14 @@ puts "repaired, before routing\n[corner_slacks]"
 set after [net_pins]
 set touched [unroute_changed_nets $before $after]
 puts "nets rerouted: $touched"
+# The nets over the array keep their wires beside changed cells: rerouted
+# by the incremental global route, they lost their upper layers (on the
+# routability-driven route, tile 7's tap_data[11] channel net went from 3.6
+# to 8.4 kohm and from 270 to 430 ps). unroute_neighbour_nets passes over
+# special nets, so they are marked special for the call.
+foreach net $over { $net setSpecial }
 set beside [unroute_neighbour_nets $before $after]
+foreach net $over { $net clearSpecial }
 puts "nets beside changed cells rerouted: $beside"
 
 # With GRT_CROSSING=1, as in the global route stage, rerouted nets across
