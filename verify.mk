@@ -93,3 +93,10 @@ ci: ci-checks tile-ci top-ci
 
 equivalence:
 	verify/equivalence/run.sh
+
+# Equivalence of the registered step test with the RTL before it, on the top
+# with every other unit cut out, about 20 seconds
+.PHONY: retiming-proof
+
+retiming-proof:
+	verify/retiming/run.sh top 96fd7cd

@@ -22,6 +22,7 @@ module ffe_core_regs (
     depth_1,
     depth_2,
     depth_3,
+    step_refused,
     pairing,
     offset,
     mute,
@@ -54,6 +55,7 @@ module ffe_core_regs (
     output     [5:0]            depth_1;
     output     [5:0]            depth_2;
     output     [5:0]            depth_3;
+    output     [3:1]            step_refused;
     output                      pairing;
     output reg [111:0]          offset;
     output     [3:1]            mute;
@@ -106,6 +108,8 @@ module ffe_core_regs (
 
     reg  [23:0] delay;
     reg  [17:0] depth;
+    reg  [3:1]  depth_is_max;
+    reg  [3:2]  depth_is_min;
     reg  [6:0]  pair_count;
     reg  [1:0]  pair_target;
 
@@ -212,6 +216,8 @@ module ffe_core_regs (
                 end
             end
 
+            wire [5:0] depth_paired = delay_here[5:0] - delay_prior;
+
             always @(posedge clk) begin
                 if (!rst_n || search_restart) begin
                     depth[6*(k-1) +: 6] <= 6'd1;
@@ -222,7 +228,40 @@ module ffe_core_regs (
                 end else if (search_step[k]) begin
                     depth[6*(k-1) +: 6] <= depth_here + 6'd1;
                 end else if (pair_here) begin
-                    depth[6*(k-1) +: 6] <= delay_here[5:0] - delay_prior;
+                    depth[6*(k-1) +: 6] <= depth_paired;
+                end
+            end
+
+            // The depth limits are registered beside the depth, each decoded
+            // from the source of its branch, so that the search's step test
+            // starts at a register and not behind a six-bit compare.
+            always @(posedge clk) begin
+                if (!rst_n || search_restart) begin
+                    depth_is_max[k] <= 1'b0;
+                end else if (set_here) begin
+                    depth_is_max[k] <= depth_low[5:0] == 6'd63;
+                end else if (from_below) begin
+                    depth_is_max[k] <= depth_high[5:0] == 6'd63;
+                end else if (search_step[k]) begin
+                    depth_is_max[k] <= depth_here == 6'd62;
+                end else if (pair_here) begin
+                    depth_is_max[k] <= depth_paired == 6'd63;
+                end
+            end
+
+            if (k > 1) begin : g_lower
+                always @(posedge clk) begin
+                    if (!rst_n || search_restart) begin
+                        depth_is_min[k] <= 1'b1;
+                    end else if (set_here) begin
+                        depth_is_min[k] <= depth_low[5:0] == 6'd1;
+                    end else if (from_below) begin
+                        depth_is_min[k] <= depth_high[5:0] == 6'd1;
+                    end else if (search_step[k]) begin
+                        depth_is_min[k] <= depth_here == 6'd0;
+                    end else if (pair_here) begin
+                        depth_is_min[k] <= depth_paired == 6'd1;
+                    end
                 end
             end
 
@@ -255,6 +294,11 @@ module ffe_core_regs (
     assign depth_1 = depth[5:0];
     assign depth_2 = depth[11:6];
     assign depth_3 = depth[17:12];
+
+    // A step is refused at depth_k = 63 or depth_(k+1) = 1
+    assign step_refused[1] = depth_is_max[1] || depth_is_min[2];
+    assign step_refused[2] = depth_is_max[2] || depth_is_min[3];
+    assign step_refused[3] = depth_is_max[3];
 
     // ------------------------------------------------------------------------
     // STATUS

@@ -12,9 +12,7 @@ module ffe_search (
     search_dwell,
     software_write,
     software_touch,
-    depth_1,
-    depth_2,
-    depth_3,
+    step_refused,
     pairing,
     move,
     move_tile,
@@ -42,9 +40,7 @@ module ffe_search (
     input      [15:0]            search_dwell;
     input                        software_write;
     input      [15:0]            software_touch;
-    input      [5:0]             depth_1;
-    input      [5:0]             depth_2;
-    input      [5:0]             depth_3;
+    input      [3:1]             step_refused;
     input                        pairing;
     output                       move;
     output reg [3:0]             move_tile;
@@ -73,13 +69,8 @@ module ffe_search (
 
     wire [3:1] full;
     wire [3:1] all_weak;
-    wire [3:1] refused;
     wire [3:1] ready;
     wire [3:1] can_step;
-
-    assign refused[1] = (depth_1 == 6'd63) || (depth_2 == 6'd1);
-    assign refused[2] = (depth_2 == 6'd63) || (depth_3 == 6'd1);
-    assign refused[3] = (depth_3 == 6'd63);
 
     genvar k;
     generate
@@ -87,12 +78,12 @@ module ffe_search (
             assign full[k]     = &visited[SLOTS*(k-1) +: SLOTS];
             assign all_weak[k] = ~|strong_tile[4*(3-k) +: 4];
             assign ready[k]    = search_enable[k] && full[k] && all_weak[k] && !pairing;
-            assign can_step[k] = ready[k] && !refused[k];
+            assign can_step[k] = ready[k] && !step_refused[k];
         end
     endgenerate
 
     // A restart needs every step refused, so it never meets a step
-    wire restart_ready = (&ready) && (&refused);
+    wire restart_ready = (&ready) && (&step_refused);
 
     assign restart = !software_write && restart_ready;
     assign step[1] = !software_write && can_step[1];

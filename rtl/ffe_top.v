@@ -136,6 +136,7 @@ module ffe_top (
     wire [5:0]           depth_1;
     wire [5:0]           depth_2;
     wire [5:0]           depth_3;
+    wire [3:1]           step_refused;
     wire                 pairing;
     wire [111:0]         offset;
     wire [3:1]           mute;
@@ -858,9 +859,7 @@ module ffe_top (
         .search_dwell     (search_dwell),
         .software_write   (software_write),
         .software_touch   (software_touch),
-        .depth_1          (depth_1),
-        .depth_2          (depth_2),
-        .depth_3          (depth_3),
+        .step_refused     (step_refused),
         .pairing          (pairing),
         .move             (search_move),
         .move_tile        (search_tile),
@@ -888,6 +887,7 @@ module ffe_top (
         .depth_1        (depth_1),
         .depth_2        (depth_2),
         .depth_3        (depth_3),
+        .step_refused   (step_refused),
         .pairing        (pairing),
         .offset         (offset),
         .mute           (mute),

@@ -3,7 +3,7 @@
 # Echoes held in one residue class, and the search restart
 # ============================================================================
 
-from harness import (ADAPT_ENABLE, CURSOR_DELAY, MU, OFFSET, RESTARTED, ROW, SEARCH_DWELL,
+from harness import (ADAPT_ENABLE, CURSOR_DELAY, DELAY, MU, OFFSET, RESTARTED, ROW, SEARCH_DWELL,
                      SEARCH_ENABLE, STATUS, TAP, TAP_CLEAR, TILE_ENABLE, accumulator,
                      cluster_tiles, equalizer_targets, lane_channel, muted_bit)
 
@@ -160,4 +160,15 @@ def scenario(bench):
     bench.write(SEARCH_ENABLE, 0)
     for tile in range(16):
         bench.read(OFFSET(tile), expect_data=bench.model.offset(tile))
+    bench.run(20)
+
+    # At the depths that the restart left, C1 and C2 refuse their steps
+    # until C3 steps, and then C2 and C1 follow
+    bench.write(TAP_CLEAR, 0x0FFF)
+    bench.write(SEARCH_ENABLE, 0b1110)
+    bench.run_until(lambda: bench.model.delay(1) == 2, 800, "C1 step after the restart")
+    bench.write(SEARCH_ENABLE, 0)
+    bench.expect(bench.model.delay(2) > 2 and bench.model.delay(3) > 3, "C1 stepped first")
+    for k in (1, 2, 3):
+        bench.read(DELAY(k), expect_data=bench.model.delay(k))
     bench.run(20)
