@@ -94,9 +94,12 @@ ci: ci-checks tile-ci top-ci
 equivalence:
 	verify/equivalence/run.sh
 
-# Equivalence of the registered step test with the RTL before it, on the top
-# with every other unit cut out, about 20 seconds
+# Equivalence proofs of the retimed search paths, about 25 seconds. The
+# registered step test is proven on the top with every other unit cut out,
+# and the current search controller against the one before it behind a tap
+# register stage.
 .PHONY: retiming-proof
 
 retiming-proof:
-	verify/retiming/run.sh top 96fd7cd
+	verify/retiming/run.sh top 96fd7cd e4e42c3
+	verify/retiming/run.sh search e4e42c3

@@ -381,11 +381,16 @@ cluster then cover the same row of delays, 24 (19 - p0 + Delta) - 96 to 23
 above that (p0 is the cluster's first chain position), at different residues,
 and every slot is reachable by every tile.
 
-In every cycle n the controller registers, for each tile, whether any of its
-coefficients (computed from ``tap_data``) has a magnitude of at least
-``SEARCH_THRESHOLD``. A tile is strong while that register is set, and weak
-otherwise. Its dwell counter counts the cycles for which it has been weak, up
-to ``SEARCH_DWELL``, by loading min(count + 1, SEARCH_DWELL) at every edge.
+The controller registers bits 15:8 of every tap on ``tap_data`` at every
+edge, so that the tiles' long wires to the north band end at a register. In
+every cycle n it then registers, for each tile, whether any of the
+coefficients held in those byte registers has a magnitude of at least
+``SEARCH_THRESHOLD``. The strength register at edge n + 2 therefore judges
+``tap_data`` of cycle n against ``SEARCH_THRESHOLD`` of cycle n + 1. Both
+registers reset to zero. A tile is strong while its strength register is
+set, and weak otherwise. Its dwell counter counts the cycles for which it
+has been weak, up to ``SEARCH_DWELL``, by loading min(count + 1,
+SEARCH_DWELL) at every edge.
 The counter loads zero at edge n + 1 when, in cycle n, the tile is strong,
 its cluster is not searched, or the tile is moved, has its taps cleared (by a
 move, a step, a restart or TAP_CLEAR), takes a TAPi_t write, or takes an
@@ -450,6 +455,15 @@ every slot, or while C1, C2 or C3 is not searched. The held-back tiles then
 stay where they are until software changes the setting. With C1 to C3
 searched and ``SEARCH_DWELL`` at 3, for example, the search stops in this way
 once ``DEPTH3`` reaches 63, and C3's four tiles take every move.
+
+A tap write or clear that the core acts on in cycle n changes the
+accumulator at edge n + 4 (6.7) and the strength register at edge n + 6. The
+write or clear also restarts the dwell counter, which then first reaches
+``SEARCH_DWELL`` in cycle n + 1 + SEARCH_DWELL. A tile written with a
+coefficient of at least ``SEARCH_THRESHOLD`` while its cluster is searched is
+therefore seen strong before it can expire when ``SEARCH_DWELL`` is 5 or
+more. At 4 or less it can expire while still weak and be moved, and the move
+clears the written tap.
 
 6.7 Configuration path
 ----------------------
@@ -659,7 +673,7 @@ Ports                          Budget      Derivation
 ``scan_out``                               the tile keeps 150 ps for its register and
                                            port buffer
 ``tap_data``                   out 714 ps  the top's wire to the north band and the
-                                           search's rounding and compare
+                                           search controller's byte register
 all ports, shift mode          3,000 ps    the 4,975 ps shift cycle as 1,975 launch,
                                            1,025 wire and 1,975 capture
 =============================  ==========  ============================================

@@ -387,6 +387,7 @@ class FfeModel:
         self.slots = self.group.copy()
         self.visited = [0, 0, 0, 0]
         self.strong = no_tiles
+        self.strength_bytes = np.zeros((TILES, taps), dtype=np.int64)
         self.dwell = tile_zeros
         self.refused = False
         self.restarted = False
@@ -529,9 +530,11 @@ class FfeModel:
         self.pin_error = self.repeat_error
         self.pin_error_valid = self.repeat_valid
 
-        # strong register, from tap readback
+        # Strength register, judged on the coefficients that the search's
+        # byte registers took from the tap readback one cycle before
         coefficients = round_coefficient(self.accumulators)
-        strong = (np.abs(coefficients) >= self.search_threshold).any(axis=1)
+        strong = (np.abs(self.strength_bytes) >= self.search_threshold).any(axis=1)
+        self.strength_bytes = coefficients
 
         self.accumulators = accumulators
         self.count2 = count2

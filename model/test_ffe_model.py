@@ -914,6 +914,41 @@ class SearchTest(unittest.TestCase):
                 self.assertEqual(moves[15], [])
                 self.assertTrue(all(15 in bench.trace[edge][1] for edge in range(first, last)))
 
+    def test_strength_two_edges_behind_taps(self):
+        bench = Bench()
+        bench.reset()
+        bench.watch = lambda model: (model.tap(9, 0), bool(model.strong[9]))
+        handshake, _ = bench.write(tap_address(9, 0), 10 << 9)
+        cycle = handshake + 4
+        bench.step(cycle + 12 - bench.model.edge)
+        changes = [edge for edge in range(handshake, cycle + 12)
+                   if bench.trace[edge] != bench.trace[edge - 1]]
+        self.assertEqual(changes, [cycle + 4, cycle + 6])
+        self.assertEqual(bench.trace[cycle + 6], (10 << 9, True))
+
+    def test_written_tap_against_short_dwell(self):
+        # Tile 12 is the only weak tile of C0, so it moves whenever it expires
+        for dwell, kept in ((4, False), (5, True)):
+            bench = Bench()
+            bench.reset()
+            for tile in (13, 14, 15):
+                bench.write(tap_address(tile, 0), 10 << 9)
+            bench.write(ADDRESS_SEARCH_DWELL, dwell)
+            bench.write(ADDRESS_SEARCH_ENABLE, 0b0001)
+            bench.step(3 * dwell)
+            bench.watch = lambda model: model.slot(12)
+            handshake, _ = bench.write(tap_address(12, 0), 10 << 9)
+            cycle = handshake + 4
+            bench.step(cycle + 20 - bench.model.edge)
+            moves = [edge - 1 for edge in range(cycle + 1, cycle + 20)
+                     if bench.trace[edge] != bench.trace[edge - 1]]
+            if kept:
+                self.assertEqual(moves, [])
+                self.assertEqual(bench.model.tap(12, 0), 10 << 9)
+            else:
+                self.assertEqual(moves[:1], [cycle + 1 + dwell])
+                self.assertEqual(bench.model.tap(12, 0), 0)
+
     def test_restart_at_end_of_range(self):
         bench = Bench()
         bench.reset()

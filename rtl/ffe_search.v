@@ -154,14 +154,26 @@ module ffe_search (
             wire                     reset_slot;
             wire                     touched;
 
+            // The upper byte of each tap is registered where the tile's long
+            // wire arrives, and strength is judged from that register one
+            // cycle later.
+            //
             // The rounded coefficient ceil(u/2) of the upper byte u has a
             // magnitude of at least T exactly when u >= 2T-1 or u <= -2T.
-            // The raw byte is compared against both bounds, so that no adder
-            // stands behind the tile's output wire. Saturation is left out
-            // because it only takes +64 to 63, and both pass every threshold.
+            // The raw byte is compared against both bounds, so that the
+            // compare needs no adder. Saturation is left out because it only
+            // takes +64 to 63, and both pass every threshold.
             for (t = 0; t < TAPS_PER_TILE; t = t + 1) begin : g_tap
-                wire        [7:0] coefficient = tap_data[TAP_BITS*i + 16*t + 8 +: 8];
-                wire signed [8:0] upper       = $signed({coefficient[7], coefficient});
+                reg         [7:0] coefficient;
+                wire signed [8:0] upper = $signed({coefficient[7], coefficient});
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        coefficient <= 8'd0;
+                    end else begin
+                        coefficient <= tap_data[TAP_BITS*i + 16*t + 8 +: 8];
+                    end
+                end
 
                 assign tap_strong[t] = (upper >= strong_above) || (upper <= strong_below);
             end

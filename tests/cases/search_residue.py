@@ -173,3 +173,19 @@ def scenario(bench):
     bench.write(TAP(14, 0), accumulator(-6))
     bench.write(TILE_ENABLE, 3 << 14)
     bench.run(60)
+
+    # A tap written in cycle n is seen strong at edge n + 6. Below a dwell of
+    # 5 the weak tile expires first, and its move clears the written tap.
+    bench.write(TAP_CLEAR, tile_bits([12]))
+    for dwell, kept in ((4, False), (5, True)):
+        bench.write(SEARCH_DWELL, dwell)
+        bench.write(SEARCH_ENABLE, 1 << 0)
+        bench.run(3 * dwell)
+        bench.write(TAP(12, 0), STRONG)
+        bench.run(20)
+        bench.write(SEARCH_ENABLE, 0)
+        written = STRONG if kept else 0
+        bench.expect(bench.model.tap(12, 0) == written,
+                     f"tile 12 holds {bench.model.tap(12, 0)} at a dwell of {dwell}")
+        bench.read(TAP(12, 0), expect_data=written)
+        bench.read(OFFSET(12), expect_data=bench.model.offset(12))

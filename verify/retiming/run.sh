@@ -11,7 +11,7 @@ here=$root/verify/retiming
 out=$root/build/retiming
 
 usage() {
-    echo "usage: run.sh top REFERENCE [CANDIDATE]" >&2
+    echo "usage: run.sh top|search REFERENCE [CANDIDATE]" >&2
     echo "       REFERENCE and CANDIDATE are revisions; no CANDIDATE is the working tree" >&2
     exit 2
 }
@@ -45,6 +45,10 @@ case $case in
         script=prove_top.tcl
         depth=4
         ;;
+    search)
+        script=prove_search.tcl
+        depth=4
+        ;;
     *)
         usage
         ;;
@@ -60,7 +64,7 @@ fi
 
 # The scripts write their lists and status beside the log
 rm -f "$work"/*.txt "$work/yosys.log"
-cp "$here"/*.tcl "$work/"
+cp "$here"/*.tcl "$here"/search_delayed.v "$work/"
 status=0
 (cd "$work" && yosys -p "tcl $script reference candidate $depth") > "$work/yosys.log" 2>&1 || status=$?
 
