@@ -111,9 +111,7 @@ set mid [net_pins]
 repair_design -slew_margin 20 -cap_margin 10
 puts "nets estimated after the slew repair: [estimate_changed_nets $mid]"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
-# On the routability-driven route the input ports' hold at FF went from
-# +10.0 ps before the stage's route to -15.1 ps after it
-repair_timing -hold -hold_margin 30 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 unset_dont_touch $through
 
 set held {}
