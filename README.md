@@ -39,23 +39,20 @@ Open: the top (`ffe_top`) is **not signed off**, and release 1.0 has not
 been made. The top's floorplan was revised (commit 002716b): the nine FIFO
 macros stand in the west region, the power grid keeps its M5 VDD stripes
 over the rows under the tile array, and port buffers stand at their pins.
-On it, sign-off's IR check passes (1.30% against 2%). Its latest route
-(placement of commit 4307a68, with legalization padding) was bounded at
-twelve passes and ended with 2,381 markers, most of them on the core
-register file's own nets in the north band (runs/top_padded_route.rst).
-Sign-off's slack, clocks and electrical checks on that route read -138.1
-ps of setup at SS and -17.2 ps of hold at FF. The ECO stage ran on a
-routed top for the first time: its clock balance and leaf split brought
-the flat skew to 82.4 ps at SS (limit 100) and the clock-pin slew misses
-from 31 pins to 6, but its slew repair left buffers at the band edges
-that drive whole channels, and its result read -1,489.5 ps at SS. The
-flow's extraction now gives vias the platform's resistance and reads
-sign-off's slack to 0.1 ps (commit da19d7a). The placement for the next
-route (routability-driven, commit 75d8b1b) has been taken through global
-route only. The scan-shift and top SLVT figures in the table come from
-the rerouted top of the previous floorplan (runs/top_rerouted.rst),
-which no later run has replaced. The RTL is frozen at commit 694bd5e,
-with one change since (see below).
+On it, sign-off's IR check passes (1.30% against 2%). Its latest route, on
+the routability-driven placement of commit 75d8b1b, ended at its bound of
+thirteen passes with 462 markers, 384 of them at the feet of two column
+channels in the south band, and 27 in the north band against 1,995 on
+the padded placement (runs/top_routability_route.rst). The ECO stage on
+it (flow 96fd7cd) read -220.0 ps of setup at SS and -15.1 ps of hold at
+FF in sign-off, with 575 markers; its worst path is a channel net that
+the stage had rerouted onto lower layers, which commit 32c8334 now
+prevents. The two worst setup paths of that route, which cross the array
+in channel wires, are retimed in the RTL (commits e4e42c3 and b8d6e50,
+see the freeze table) but not yet placed and routed: the top's figures
+below come from RTL 591fe4f. The scan-shift and top SLVT figures in the
+table come from the rerouted top of the previous floorplan
+(runs/top_rerouted.rst), which no later run has replaced.
 
 The targets against the measured results are given below. Each figure names
 the run and the commit that made it.
@@ -73,21 +70,21 @@ the run and the commit that made it.
 | Tile size | 27,000 cells planned | 22,440 synthesized | tile sign-off, run 3, commit 1e5501c |
 | Tile outline 2:1, 58% start | | 102.6 x 51.3 um, 57.5% | runs/tile_placed_timing.rst, commit e91a45a |
 | SLVT share | at most 32% | tile 12.19% | `scripts/layout_checks.sh tile` on the final database, tile run 3, commit 1e5501c |
-| Top setup slack at SS, routed | met | -138.1 ps, 413 of 16,950 endpoints (AXI4-Lite register file through the core register file to column foot 1's `cfg_step`), on a route bounded at twelve passes with 2,381 markers, without the ECO stage; after the ECO stage -1,489.5 ps (repair buffers at the band edges driving whole channels) | top sign-off `--only slack,clocks,electrical,routing`, padded top (runs/top_padded_route.rst; placement and route flow 4307a68, final 75d8b1b, RTL 591fe4f) |
-| Top hold slack | met | -17.2 ps at FF (40 endpoints, input ports to their registers); after the ECO stage -20.6 ps at FF on 6 endpoints | same runs |
-| Top slew (electrical) | 320 ps | 357 pins over at SS (worst 960.8 ps) on channel wires from the tiles' edge pins; after the ECO stage 433 (worst 3,082 ps) | same runs |
-| Top clock-pin slew | 60 ps at TT | 97.8 ps on 31 of 3,305 pins; after the ECO stage's leaf split 75.4 ps on 6 pins | same runs |
-| Top router markers | 0 | 2,381 after twelve passes (bound), 1,995 of them in the north band on the core register file's and search controller's own nets; 1,159 after the ECO stage's eight passes | runs/top_padded_route.rst, flow 4307a68 and 75d8b1b; the previous floorplan ended at 331 (runs/top_rerouted.rst, flow 58144e8) |
+| Top setup slack at SS, routed | met | -220.0 ps, 157 of 16,950 endpoints (tile 7's `tap_data[11]` on a channel net that the ECO stage rerouted onto lower layers, to the search controller's `strong_tile[7]`), after the ECO stage on a route bounded at thirteen passes with 462 markers (575 after the stage); -35.2 ps at TT on 1 endpoint | top sign-off `--only slack,clocks,electrical,routing` on the routability-driven top (runs/top_routability_route.rst; placement 75d8b1b, ECO 96fd7cd, RTL 591fe4f) |
+| Top hold slack | met | -15.1 ps at FF on 20 endpoints (input ports of the sample bus to their registers) | same run |
+| Top slew (electrical) | 320 ps | 361 pins over at SS (worst 955.7 ps), 169 at TT, 160 at FF, on channel wires from the tiles' edge pins; capacitance passes | same run |
+| Top clock-pin slew | 60 ps at TT | 78.1 ps on 9 of 3,305 pins (`u_foot_2/cfg_step`); port skew at FF 48.8 ps against 44.5 on 22 of 341 port registers | same run |
+| Top router markers | 0 | 462 after thirteen passes (bound), 384 of them at the feet of the channels beside tile 0 and between columns C1 and C2; 575 after the ECO stage's nine passes | runs/top_routability_route.rst, placement 75d8b1b; the padded placement ended at 2,381 after twelve (runs/top_padded_route.rst) |
 | Top global route | no overflow | no overflow, -13.4 ps at SS and +1.6 ps at FF after repair (padded placement); -11.0 ps and +3.2 ps on the routability-driven placement | runs/top_padded_route.rst, commits 4307a68 and 75d8b1b |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
 | Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: rerouted top, flow 58144e8; tile: run 3, commit 1e5501c) |
-| Insertion 595 ps, skew 100 ps | | route alone: latest 518.4 ps; skew 118.5 ps at SS (FIFO 2's write clock to tile 15's flip-flops), 74.7 at TT, 88.9 at FF; after the ECO stage's balance (CLOCK TREE PASS): latest 512.8 ps, skew 82.4, 89.5 and 98.8 ps; top share to tile pins up to 338.1 ps (325.5 after the ECO stage) against 350, tile share up to 155.9 ps against 200 | `scripts/clock_tree.sh` on the padded top (runs/top_padded_route.rst; placement and route flow 4307a68, final 75d8b1b; limits of commit 9505cbe) |
-| Flat setup and hold | met | -138.1 ps at SS (415 endpoints), hold -13.4 ps at FF (18 endpoints) on the route alone; -1,489.5 ps and -20.6 ps after the ECO stage | `scripts/flat_timing.sh` on the padded top (runs/top_padded_route.rst; flow 4307a68, final 75d8b1b) |
+| Insertion 595 ps, skew 100 ps | | after the ECO stage: latest 521.2 ps; skew 98.2 ps at SS, 97.4 at TT, 107.4 at FF (CLOCK TREE FAIL at FF, `u_foot_2/cfg_enable[1]` to tile 3's latest flip-flop); top share to tile pins up to 341.8 ps against 350, tile share up to 155.7 ps against 200 | `scripts/clock_tree.sh` on the routability-driven top (runs/top_routability_route.rst; ECO 96fd7cd; limits of commit 9505cbe) |
+| Flat setup and hold | met | -226.0 ps at SS (158 endpoints), hold +3.8 ps at FF (the flat timing holds no port budgets) | `scripts/flat_timing.sh` on the same database |
 | Top SLVT share | at most 32% | 20.92% of the top's own cells | `scripts/layout_checks.sh top` on the rerouted top's final database (flow 58144e8) |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst, commit 89cfd3d |
-| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels; both survivors proven equivalent at the top | `signoff run --only mutants` in `make ci` (CI run on commit 44644cf); `verify/equivalence/run.sh` (design review, section 5; commit a6b3ef2) |
-| Coverage (90% lines and branches) | | PASS | `signoff run --only coverage` in `make ci` (CI run on commit 44644cf) |
+| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels, on the retimed RTL too (top 29 of 30 and 20 of 20 in control); the same two survivors, both proven equivalent at the top | `signoff run --only mutants` in `make ci` (run of the test command on commit e754792); `verify/equivalence/run.sh` (design review, section 5; commit a6b3ef2) |
+| Coverage (90% lines and branches) | | PASS (top, retimed RTL: 547 of 548 lines, 211 of 213 branches) | `signoff run --only coverage` in `make ci` (run of the test command on commit e754792) |
 
 Figures at the top rest on the tile's timing model and on the SRAM's
 typical-only view (derated 10%), so they are estimates until the flat
@@ -95,46 +92,52 @@ scripts below confirm them.
 
 Open, in the order they come next:
 
-- The top's detailed route does not end on its own. The padded
-  placement's route fell from 48,490 markers to 2,381 over twelve passes
-  (bound), against 5,139 after nine for the previous placement; the rest
-  sit on the core register file's and the search controller's own nets in
-  the north band (runs/top_padded_route.rst). The routability-driven
-  placement of commit 75d8b1b, which spreads exactly those units (densest
-  5 um bin 67% against 80%), is placed and routed globally without
-  overflow (-11.0 ps at SS, +3.2 ps at FF after repair) and is next to be
-  routed in detail.
-- The ECO stage's slew repair: `repair_design` put buffers on nets that
-  cross the array, where no row is, sized without parasitics on the nets
-  it creates; legalization moved them up to 115.5 um to the band edges,
-  where a BUFx2 then drives a whole channel (1,091 ps). Commit 11ddcab
-  keeps repair off the 1,370 nets over the array; tried up to
-  legalization only (106 buffers against 300, 6 setup endpoints at -69.6
-  ps), not yet with the stage's route. The stage's clock balance (both
-  ways, to the median group) and leaf split work: flat skew 82.4 ps at
-  SS, clock-pin slew misses on 6 pins instead of 31.
-- Sign-off of the top: routing, DRC, LVS and antenna were not run to
-  their end on the padded top, whose route ends with markers.
-- Long wires across the tile array: nets that cross the array in a
-  column channel (`tap_data` of the lower tiles, the column rows and
-  strobes) drive up to about 250 um of channel wire from the tiles' edge
-  pins, with up to 961 ps of slew at the band's first repeater against
-  320. Three global-route attempts failed: a 30% critical share, M3 and
-  M5 halved over the array, and the crossing nets on the clock layers M5
-  to M7 (runs/top_feet_route.rst). The tile's port budget assumes a buffer
-  within 20 um of each output, which the plain channels do not allow
-  (specification, section 9.3).
+- The top on the retimed RTL (commits e4e42c3 and b8d6e50) has not been
+  synthesized, placed or routed. The retimings end the two channel
+  paths that limited every route so far (`tap_data` to the search
+  controller's strength test, and the depth limits to the feet's
+  `cfg_step`) at registers; their gain is not measured.
+- The top's detailed route does not end on its own. On the
+  routability-driven placement 384 of the 462 markers left after thirteen
+  passes lie where two column channels meet the south band (beside tile
+  0, where the west FIFOs' row data turn east, and between columns C1 and
+  C2), on M2 to M4 (runs/top_routability_route.rst).
+- The ECO stage: on its first run over this route it rerouted channel
+  nets beside changed cells onto lower layers (tile 7's `tap_data[11]`,
+  3.6 to 8.4 kohm, 270 to 430 ps). Commit 32c8334 keeps the nets over the
+  array routed. A hold margin of 30 ps for the input ports' misses
+  inserted 6,467 hold buffers and was withdrawn (commit 35847f8).
+- Port registers and input hold: the sample bus's input registers hang
+  on the tree's south-west branch, which arrives 48.8 ps after the mean
+  of the port registers at FF (limit 44.5), so input hold at FF misses by
+  15.1 ps on 20 endpoints. The branch has no delay buffers for the
+  balance to remove.
+- Sign-off of the top: routing, DRC and LVS were not run to their end.
+  The DRC deck runs at four 10 um windows a minute on four jobs, about
+  two hours for the top's 499 windows, and its run held 18 GB.
+- Long wires across the tile array: channel nets from the tiles' edge
+  pins drive up to about 250 um of wire, with up to 956 ps of slew at the
+  band's first repeater against 320 (361 pins at SS). Three global-route
+  attempts failed (runs/top_feet_route.rst); the retimings above shorten
+  the timing paths but not the slew.
+- Clock: skew 107.4 ps at FF against 100 on the ECO stage's database
+  (98.2 ps at SS), clock-pin slew 78.1 ps at TT on 9 pins.
 - Review findings F2 and F3 of the floorplan revision (design review,
   section 4): the FIFO read address from the north band has no budget,
   and nothing keeps the cascade rows off the stacks' pin edges on M6 (no
-  marker at the stacks in the padded top's route, which has not ended).
-- Clock: on the route without the ECO stage the flat skew is 118.5 ps at
-  SS against 100 (FIFO 2's write clock to tile 15's latest flip-flop);
-  the clock insertion split was derived again from the routed tile (200
-  ps in a tile, 350 ps in the top, specification section 11).
+  marker at the stacks on the latest route).
+- With `SEARCH_DWELL` at 4 or less, a tap that software writes strong
+  into a searched tile can be moved and cleared before the search sees
+  it strong (specification, section 6.6; bench case `search_residue`).
+  Software should write taps with that cluster's search off or with
+  `SEARCH_DWELL` of 5 or more; the interface document does not yet say
+  so.
 - Release 1.0: the views build (`make views`), but the release run (`make
   signoff` from an empty build folder, `signoff run --release`) has not
-  been made.
+  been made. From an empty folder it takes longer than one working
+  session on this machine (tile 43 minutes, the top's detailed route 102
+  minutes and its ECO stage 73 minutes on 14 threads, DRC about two
+  hours).
 - The bench case at the SEARCH_DWELL minimum (`search_dwell`, 15 with
   every cluster searched, specification 6.6) runs under `make bench`
   only: the sign-off bench already lists its limit of twelve runs.
@@ -179,8 +182,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci NUM_CORES=8
 
 On a clean checkout with an empty HOME it took 16 minutes at commit
-c704ae5 (6 cores), 13.5 minutes at commit 44644cf and 16.4 minutes at
-commit b8ea179. It runs the reference model's tests, generates the bench
+c704ae5 (6 cores), 13.5 minutes at commit 44644cf, 16.4 minutes at
+commit b8ea179, and 19.1 minutes at commit e754792 with `NUM_CORES=4`
+beside a route (CI PASS). It runs the reference model's tests, generates the bench
 vectors from the model, and runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the four-state reset
 check (`scripts/reset_check.sh`), the decision-to-update latency script
