@@ -54,7 +54,9 @@ runs with a tree. The DRC column counts the router's markers.
    top padded, global route      4307a68  global route  -13.4      \-          +1.6     0         \-      repaired, routed again
    top padded, route             4307a68  sign-off      -138.1     -22,920     -17.2    0         2,381   parts; twelve passes, no ECO
    top padded, ECO stage         75d8b1b  sign-off      -1,489.5   -491,400    -20.6    0         1,159   parts; repair buffers moved
-   top routability placement     75d8b1b  global route  -11.0      \-          +3.2     0         \-      not routed in detail
+   top routability placement     75d8b1b  global route  -11.0      \-          +3.2     0         \-      repaired, routed again
+   top routability, route        75d8b1b  route         -167.5     \-          -20.2    0         462     flow timer; thirteen passes
+   top routability, ECO stage    96fd7cd  sign-off      -220.0     -4,895      -15.1    0         575     parts; channel net rerouted
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
@@ -62,10 +64,12 @@ Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
 ``top_placed_timing.rst``, ``tile_routed.rst``, ``top_clock_tree.rst``,
 ``top_routed.rst``, ``top_rerouted.rst``, ``top_west_fifos.rst``,
 ``top_feet_route.rst``, ``top_workload_power.rst``,
-``top_padded_route.rst``. Layout pictures: ``ffe_tile_placed.png``,
+``top_padded_route.rst``, ``top_routability_route.rst``. Layout
+pictures: ``ffe_tile_placed.png``,
 ``ffe_tile_routed.png``, ``ffe_top_placed.png``, ``ffe_top_routed.png``
 (the rerouted top), ``ffe_top_west_routed.png`` (the revised top's
-diagnostic route) ``ffe_top_feet_routed.png`` (the bounded route with
-the registers at the feet) and ``ffe_top_padded_routed.png`` (the padded
-top's route, twelve passes). The sign-off figures
+diagnostic route), ``ffe_top_feet_routed.png`` (the bounded route with
+the registers at the feet), ``ffe_top_padded_routed.png`` (the padded
+top's route, twelve passes) and ``ffe_top_routability_routed.png`` (the
+routability-driven top after its first ECO run). The sign-off figures
 that ``signoff run --record`` keeps are in ``signoff.csv``.

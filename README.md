@@ -16,7 +16,7 @@ tap, and a search controller moves weak taps to new delays. The top level
 (`ffe_top`) holds the FIFOs, the slicer, the search controller and an
 AXI4-Lite register file. The kit is ASAP7.
 
-![Routed top level](runs/ffe_top_padded_routed.png)
+![Routed top level](runs/ffe_top_routability_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their covering tests are in
