@@ -148,6 +148,11 @@ Tile i is the tile at chain position i, so tiles 0 to 3 are C3, 4 to 7 C2,
 8 to 11 C1 and 12 to 15 C0. OFFSETi resets to 97 - T - 24 g - g T with
 g = i mod 4, which is the search's start slot g.
 
+A tap written through TAPi_t into a cluster that is searched is kept only
+if the search sees it strong before the tile's dwell expires, which holds
+when SEARCH_DWELL is 5 or more (specification 6.6). With a lower setting,
+taps should be written while the cluster's SEARCH_ENABLE bit is clear.
+
 The bits of STATUS are listed in the following table.
 
 .. table:: Table 3.2 STATUS
