@@ -129,9 +129,9 @@ Open, in the order they come next:
 - With `SEARCH_DWELL` at 4 or less, a tap that software writes strong
   into a searched tile can be moved and cleared before the search sees
   it strong (specification, section 6.6; bench case `search_residue`).
-  Software should write taps with that cluster's search off or with
-  `SEARCH_DWELL` of 5 or more; the interface document does not yet say
-  so.
+  The interface document (section 3) tells software to write taps with
+  that cluster's search off or with `SEARCH_DWELL` of 5 or more; the
+  register does not enforce it.
 - Release 1.0: the views build (`make views`), but the release run (`make
   signoff` from an empty build folder, `signoff run --release`) has not
   been made. From an empty folder it takes longer than one working
