@@ -179,29 +179,27 @@ arrival, with a skew of at most 100 ps over the core (specification, section
 early and late arrival and counted from the clock pin, except for the late
 rows. The figures come from the flat clock-tree script
 (``scripts/clock_tree.sh``) on the final netlists and parasitics of the
-padded top's route without the ECO stage and of tile run 3 (run record "top
-with padded units, route and first ECO"). The functional and shift modes
-give the same figures. The ECO stage of the same run, whose result is not
-a hand-off (its setup failed), balanced the tree to a skew of 82.4 ps at
-SS, 89.5 ps at TT and 98.8 ps at FF, with the latest late arrival at 512.8
-ps at SS.
+routability-driven top after its first ECO run and of tile run 3 (run
+record "top on the routability-driven placement"). That database is not a
+hand-off, since its setup fails. The functional and shift modes give the
+same figures.
 
-.. table:: Table 5.2 Clock insertion, padded top, route without the ECO stage (ps)
+.. table:: Table 5.2 Clock insertion, routability-driven top after the ECO stage (ps)
 
    ==========================================  ==============  ==============  ==============
    Figure                                      SS              TT              FF
    ==========================================  ==============  ==============  ==============
-   ``clk`` reference arrival (mean of the      441.4           349.1           299.1
+   ``clk`` reference arrival (mean of the      428.8           337.3           287.9
    top's 3,114 registers)
-   ``clk``, top registers                      409.6 to 480.5  308.0 to 382.7  249.6 to 330.4
-   ``clk``, tile flip-flops (35,680)           405.6 to 485.5  331.4 to 380.7  274.2 to 338.6
-   ``clk``, SRAM clock pins (18)               367.0 to 448.3  312.6 to 359.4  280.6 to 311.3
-   ``clk``, latest late arrival                518.4           408.9           361.1
-   ``ctrl_clk`` reference arrival (mean of     432.0           340.0           288.4
+   ``clk``, top registers                      389.9 to 457.3  308.3 to 378.0  255.8 to 336.7
+   ``clk``, tile flip-flops (35,680)           390.0 to 488.1  311.8 to 405.7  260.6 to 363.2
+   ``clk``, SRAM clock pins (18)               422.5 to 445.2  340.3 to 371.8  296.2 to 332.1
+   ``clk``, latest late arrival                521.2           432.8           387.4
+   ``ctrl_clk`` reference arrival (mean of     439.7           346.6           294.3
    its 191 registers)
-   ``ctrl_clk``, registers                     428.1 to 444.7  336.4 to 351.7  284.8 to 299.6
-   ``ctrl_clk``, latest late arrival           473.5           373.8           318.0
-   ``clk`` skew over all sinks                 118.5           74.7            88.9
+   ``ctrl_clk``, registers                     434.4 to 442.5  341.2 to 349.6  288.6 to 297.7
+   ``ctrl_clk``, latest late arrival           471.4           371.9           316.1
+   ``clk`` skew over all sinks                 98.2            97.4            107.4
    ==========================================  ==============  ==============  ==============
 
 The deserializer's launching registers and the FEC decoder's capturing
@@ -210,11 +208,10 @@ AXI4-Lite master's registers to that of ``ctrl_clk``. A difference from the
 reference moves the port budget of section 4 by the same amount, and an
 earlier launch at the sample port can break hold inside the block.
 
-Not measured: the arrival at the port registers on their own. The script
-reports groups only, and the sign-off ``clocks`` check of the padded top's
-route found the port registers within its bound of the mean (after the ECO
-stage, one register of the core reset synchronizer was 49.0 ps from it at
-FF, against 44.5).
+Not measured by the script: the arrival at the port registers on their
+own. The sign-off ``clocks`` check of the same database found the sample
+bus's input registers up to 48.8 ps after the mean of the port registers
+at FF, against 44.5.
 
 6. Resets
 =========
@@ -402,38 +399,34 @@ corners.
 
 The top's misses stand in the pending list of its sign-off configuration
 (``signoff/pending``). Its rows are listed in the following table. The
-figures come from the padded top's route, bounded at twelve passes with
-2,381 router markers left, without the ECO stage, and from the ECO stage's
-result where the table says so (run record "top with padded units, route
-and first ECO").
+figures come from the routability-driven top after its first ECO run,
+whose route was bounded at thirteen passes and ended the ECO stage with
+575 router markers (run record "top on the routability-driven
+placement"). The RTL retimings of commits e4e42c3 and b8d6e50 are not in
+that layout.
 
 .. table:: Table 10.1 Open items
 
    ======================  ==============================================================
    Row                     Figure
    ======================  ==============================================================
-   ``ffe_top:slack``       setup -138.1 ps at SS (413 of 16,950 endpoints), from the
-                           AXI4-Lite register file through the core register file to
-                           column foot 1's ``cfg_step``; hold -17.2 ps at FF (40
-                           endpoints), input ports to their registers; after the ECO
-                           stage -1,489.5 ps at SS, from repair buffers moved to the
-                           band edges
-   ``ffe_top:clocks``      clock-pin slew 97.8 ps at TT on 31 of 3,305 pins, against
-                           60 ps; after the ECO stage 75.4 ps on 6 pins, and one port
-                           register 49.0 ps from the mean at FF against 44.5
-   ``ffe_top:electrical``  357 pins over the 0.32 ns slew at SS (worst 0.961 ns), 156 at
-                           TT and 152 at FF, on wires that cross the tile array in its
+   ``ffe_top:slack``       setup -220.0 ps at SS (157 of 16,950 endpoints), from tile
+                           7's ``tap_data`` over a channel net to the search
+                           controller; hold -15.1 ps at FF (20 endpoints), the sample
+                           bus's input ports to their registers
+   ``ffe_top:clocks``      clock-pin slew 78.1 ps at TT on 9 of 3,305 pins, against 60
+                           ps; port skew 48.8 ps at FF on 22 of 341 port registers,
+                           against 44.5
+   ``ffe_top:electrical``  361 pins over the 0.32 ns slew at SS (worst 0.956 ns), 169 at
+                           TT and 160 at FF, on wires that cross the tile array in its
                            channels
-   ``ffe_top:routing``     the detailed route does not end on its own: 2,381 markers
-                           after twelve passes, most on the core register file's nets;
-                           1,159 after the ECO stage
-   ``ffe_top:drc``         not run on the padded top
-   ``ffe_top:lvs``         not run on the padded top
+   ``ffe_top:routing``     the detailed route does not end on its own: 462 markers
+                           after thirteen passes, 575 after the ECO stage
+   ``ffe_top:drc``         stopped after 20 of about 499 windows
+   ``ffe_top:lvs``         not reached
    ``ffe_top:record``      no recorded figures, since the sign-off ran in parts
-   ``clock_tree``          skew 118.5 ps at SS against 100 without the ECO stage, 82.4
-                           ps with it
-   ``flat_timing``         setup -138.1 ps at SS (415 endpoints), hold -13.4 ps at FF
-                           (18 endpoints), without the ECO stage
+   ``clock_tree``          skew 107.4 ps at FF against 100 (98.2 ps at SS)
+   ``flat_timing``         setup -226.0 ps at SS (158 endpoints), hold +3.8 ps at FF
    ======================  ==============================================================
 
 A tile whose pins face a column channel away from the bands drives its
