@@ -57,6 +57,7 @@ runs with a tree. The DRC column counts the router's markers.
    top routability placement     75d8b1b  global route  -11.0      \-          +3.2     0         \-      repaired, routed again
    top routability, route        75d8b1b  route         -167.5     \-          -20.2    0         462     flow timer; thirteen passes
    top routability, ECO stage    96fd7cd  sign-off      -220.0     -4,895      -15.1    0         575     parts; channel net rerouted
+   top routability, second ECO   35847f8  sign-off      -227.9     -4,420      -12.9    0         473     parts; flavour swap rerouted
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,

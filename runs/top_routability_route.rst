@@ -167,3 +167,53 @@ Neither has been synthesized, placed or routed. A rough estimate from the
 path above puts the tap byte register at about 1,133 ps against about
 1,255 ps required, before the channel wire's share that the first ECO
 run showed can grow.
+
+ECO stage, second run
+---------------------
+
+The second run (build folder ``build/ffe_top_g``, flow of commit 35847f8,
+11 threads, ``ECO_ROUTE_END_ITER=8``, 79.8 minutes at a peak of 38.1 GB)
+started from the same route and kept the nets over the array routed
+beside changed cells (commit 32c8334). A first attempt of it with a hold
+margin of 30 ps inserted 6,467 hold buffers against 455 and would have
+unrouted 12,907 nets; it was stopped before its route and the margin
+went back to 10 ps (commit 35847f8). Its repair read the same figures
+before its route as the first run (-99.5 ps, +10.0 ps). Its route went
+21,860, 3,028, 2,131, 918, 708, 653, 578, 537 and 473 markers over nine
+passes.
+
+Sign-off in parts on its final database (``--only
+slack,clocks,electrical``, both modes alike), against the first run:
+
+.. table:: Table 3 Sign-off checks, second ECO run
+
+   ==========  =========================================  =========================================
+   Check       Second run                                 First run
+   ==========  =========================================  =========================================
+   slack       setup -227.9 ps at SS (144 endpoints,      setup -220.0 ps at SS (157 endpoints,
+               4.42 ns in all), -43.2 ps at TT (1);       4.895 ns in all), -35.2 ps at TT (1);
+               hold -12.9 ps at FF (7 endpoints)          hold -15.1 ps at FF (20 endpoints)
+   electrical  356 pins over at SS (worst 988.0 ps), 169  361 pins over at SS (worst 955.7 ps), 169
+               at TT, 159 at FF                           at TT, 160 at FF
+   clocks      clock-pin slew 77.8 ps at TT on 9 pins;    clock-pin slew 78.1 ps at TT on 9 pins;
+               port skew 46.2 ps at FF on 6 of 341        port skew 48.8 ps at FF on 22 of 341
+   markers     473                                        575
+   ==========  =========================================  =========================================
+
+The worst path is unchanged: tile 7's ``tap_data[11]`` channel net still
+takes 444.2 ps. The net was not unrouted as a neighbour this time but as a
+changed net, because the setup repair swapped its driver ``wire8021``
+from BUFx24 of the L flavour to the SL flavour, and the stage reroutes
+every net whose cells changed master. The kit's threshold flavours share
+one layout, so a flavour swap could keep the net's wires; that is not yet
+in the flow. The flat scripts on this database had not finished when this
+record was written.
+
+Not run
+-------
+
+DRC and LVS to their end, sign-off's routing check, the layout, scan and
+floorplan checks and the scan-shift simulation on either final database.
+The top on the retimed RTL has not been synthesized, placed or routed.
+The layout picture, ``ffe_top_routability_routed.png``, is the first ECO
+run's final database (``flow/ffe_top/image.tcl``, reduced to 16 colours).

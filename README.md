@@ -43,11 +43,13 @@ On it, sign-off's IR check passes (1.30% against 2%). Its latest route, on
 the routability-driven placement of commit 75d8b1b, ended at its bound of
 thirteen passes with 462 markers, 384 of them at the feet of two column
 channels in the south band, and 27 in the north band against 1,995 on
-the padded placement (runs/top_routability_route.rst). The ECO stage on
-it (flow 96fd7cd) read -220.0 ps of setup at SS and -15.1 ps of hold at
-FF in sign-off, with 575 markers; its worst path is a channel net that
-the stage had rerouted onto lower layers, which commit 32c8334 now
-prevents. The two worst setup paths of that route, which cross the array
+the padded placement (runs/top_routability_route.rst). Two ECO runs on
+it read -220.0 ps and -227.9 ps of setup at SS and -15.1 ps and -12.9 ps
+of hold at FF in sign-off, with 575 and 473 markers. Their worst path is
+a channel net that the stage rerouted onto lower layers: commit 32c8334
+keeps such nets routed beside changed cells, but the second run still
+rerouted this one because the repair had swapped its buffers' threshold
+flavour. The two worst setup paths of that route, which cross the array
 in channel wires, are retimed in the RTL (commits e4e42c3 and b8d6e50,
 see the freeze table) but not yet placed and routed: the top's figures
 below come from RTL 591fe4f. The scan-shift and top SLVT figures in the
@@ -70,11 +72,11 @@ the run and the commit that made it.
 | Tile size | 27,000 cells planned | 22,440 synthesized | tile sign-off, run 3, commit 1e5501c |
 | Tile outline 2:1, 58% start | | 102.6 x 51.3 um, 57.5% | runs/tile_placed_timing.rst, commit e91a45a |
 | SLVT share | at most 32% | tile 12.19% | `scripts/layout_checks.sh tile` on the final database, tile run 3, commit 1e5501c |
-| Top setup slack at SS, routed | met | -220.0 ps, 157 of 16,950 endpoints (tile 7's `tap_data[11]` on a channel net that the ECO stage rerouted onto lower layers, to the search controller's `strong_tile[7]`), after the ECO stage on a route bounded at thirteen passes with 462 markers (575 after the stage); -35.2 ps at TT on 1 endpoint | top sign-off `--only slack,clocks,electrical,routing` on the routability-driven top (runs/top_routability_route.rst; placement 75d8b1b, ECO 96fd7cd, RTL 591fe4f) |
-| Top hold slack | met | -15.1 ps at FF on 20 endpoints (input ports of the sample bus to their registers) | same run |
-| Top slew (electrical) | 320 ps | 361 pins over at SS (worst 955.7 ps), 169 at TT, 160 at FF, on channel wires from the tiles' edge pins; capacitance passes | same run |
-| Top clock-pin slew | 60 ps at TT | 78.1 ps on 9 of 3,305 pins (`u_foot_2/cfg_step`); port skew at FF 48.8 ps against 44.5 on 22 of 341 port registers | same run |
-| Top router markers | 0 | 462 after thirteen passes (bound), 384 of them at the feet of the channels beside tile 0 and between columns C1 and C2; 575 after the ECO stage's nine passes | runs/top_routability_route.rst, placement 75d8b1b; the padded placement ended at 2,381 after twelve (runs/top_padded_route.rst) |
+| Top setup slack at SS, routed | met | -227.9 ps, 144 of 16,950 endpoints (tile 7's `tap_data[11]` on a channel net that the ECO stage rerouted onto lower layers after a threshold-flavour swap, to the search controller's `strong_tile[7]`), after the second ECO run on a route bounded at thirteen passes; -43.2 ps at TT on 1 endpoint; the first ECO run read -220.0 ps (157 endpoints) | top sign-off `--only slack,clocks,electrical` on the routability-driven top (runs/top_routability_route.rst; placement 75d8b1b, ECO 35847f8 and 96fd7cd, RTL 591fe4f) |
+| Top hold slack | met | -12.9 ps at FF on 7 endpoints (input ports of the sample bus to their registers); first ECO run -15.1 ps on 20 | same runs |
+| Top slew (electrical) | 320 ps | 356 pins over at SS (worst 988.0 ps), 169 at TT, 159 at FF, on channel wires from the tiles' edge pins; capacitance passes | same runs |
+| Top clock-pin slew | 60 ps at TT | 77.8 ps on 9 of 3,305 pins (`u_foot_2/cfg_step`); port skew at FF 46.2 ps against 44.5 on 6 of 341 port registers (22 in the first ECO run) | same runs |
+| Top router markers | 0 | 462 after thirteen passes (bound), 384 of them at the feet of the channels beside tile 0 and between columns C1 and C2; 473 after the second ECO run's nine passes (575 after the first) | runs/top_routability_route.rst, placement 75d8b1b; the padded placement ended at 2,381 after twelve (runs/top_padded_route.rst) |
 | Top global route | no overflow | no overflow, -13.4 ps at SS and +1.6 ps at FF after repair (padded placement); -11.0 ps and +3.2 ps on the routability-driven placement | runs/top_padded_route.rst, commits 4307a68 and 75d8b1b |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
@@ -102,15 +104,17 @@ Open, in the order they come next:
   passes lie where two column channels meet the south band (beside tile
   0, where the west FIFOs' row data turn east, and between columns C1 and
   C2), on M2 to M4 (runs/top_routability_route.rst).
-- The ECO stage: on its first run over this route it rerouted channel
-  nets beside changed cells onto lower layers (tile 7's `tap_data[11]`,
-  3.6 to 8.4 kohm, 270 to 430 ps). Commit 32c8334 keeps the nets over the
-  array routed. A hold margin of 30 ps for the input ports' misses
-  inserted 6,467 hold buffers and was withdrawn (commit 35847f8).
+- The ECO stage reroutes channel nets onto lower layers (tile 7's
+  `tap_data[11]`, 3.6 to 8.4 kohm, 270 to about 440 ps). Commit 32c8334
+  keeps the nets over the array routed beside changed cells; the second
+  run still rerouted this net because its buffers changed threshold
+  flavour, whose layout is the same, so such a swap should keep the
+  wires. A hold margin of 30 ps for the input ports' misses inserted
+  6,467 hold buffers and was withdrawn (commit 35847f8).
 - Port registers and input hold: the sample bus's input registers hang
-  on the tree's south-west branch, which arrives 48.8 ps after the mean
-  of the port registers at FF (limit 44.5), so input hold at FF misses by
-  15.1 ps on 20 endpoints. The branch has no delay buffers for the
+  on the tree's south-west branch, which arrives 46.2 to 48.8 ps after the
+  mean of the port registers at FF (limit 44.5), so input hold at FF
+  misses by 12.9 to 15.1 ps on 7 to 20 endpoints. The branch has no delay buffers for the
   balance to remove.
 - Sign-off of the top: routing, DRC and LVS were not run to their end.
   The DRC deck runs at four 10 um windows a minute on four jobs, about
