@@ -21,9 +21,9 @@ AXI4-Lite register file. The kit is ASAP7.
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their covering tests are in
 `doc/design_review.rst`, and the integration notes are in
-`doc/integration.rst`. The picture is the top's latest route (the tiles in
-four columns, the nine FIFO macros in three stacks at the left), made by
-`flow/ffe_top/image.tcl`.
+`doc/integration.rst`. The picture is the routability-driven top after its
+first ECO run (the tiles in four columns, the nine FIFO macros in three
+stacks at the left), made by `flow/ffe_top/image.tcl`.
 
 ## Status
 
