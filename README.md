@@ -187,8 +187,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 On a clean checkout with an empty HOME it took 16 minutes at commit
 c704ae5 (6 cores), 13.5 minutes at commit 44644cf, 16.4 minutes at
-commit b8ea179, and 19.1 minutes at commit e754792 with `NUM_CORES=4`
-beside a route (CI PASS). It runs the reference model's tests, generates the bench
+commit b8ea179, 19.1 minutes at commit e754792 with `NUM_CORES=4`
+beside a route, and 17.5 minutes at commit f802cdc (CI PASS both). It runs the reference model's tests, generates the bench
 vectors from the model, and runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the four-state reset
 check (`scripts/reset_check.sh`), the decision-to-update latency script
