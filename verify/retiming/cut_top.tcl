@@ -25,5 +25,3 @@ yosys flatten
 yosys expose -evert t:ffe_*
 yosys opt_clean
 yosys rename ffe_top $name
-
-yosys tee -q -o ports_$name.txt select -list $name/i:* $name/o:* %u

@@ -5,16 +5,7 @@
 
 lassign $argv reference_dir candidate_dir depth
 
-proc port_list {module} {
-    yosys tee -q -o ports_$module.txt select -list $module/i:* $module/o:* %u
-    set handle [open ports_$module.txt]
-    set names {}
-    foreach line [split [string trim [read $handle]] "\n"] {
-        lappend names [lindex [split $line /] 1]
-    }
-    close $handle
-    return [lsort $names]
-}
+source proof.tcl
 
 # ----------------------------------------------------------------------------
 # Reference behind the register stage
@@ -51,7 +42,6 @@ foreach path $wires {
 yosys cd ..
 puts "renamed: $renamed wires of the reference controller"
 yosys rename search_delayed gold
-set gold_ports [port_list gold]
 yosys design -stash gold
 
 # ----------------------------------------------------------------------------
@@ -64,14 +54,7 @@ yosys hierarchy -check -top ffe_search
 yosys proc
 yosys opt_clean
 yosys rename ffe_search gate
-set gate_ports [port_list gate]
 yosys design -stash gate
-
-if {$gold_ports ne $gate_ports} {
-    puts "PROOF FAIL: ports differ"
-    exit 1
-}
-puts "ports: [llength $gold_ports] on each side"
 
 # ----------------------------------------------------------------------------
 # Proof
@@ -80,9 +63,5 @@ puts "ports: [llength $gold_ports] on each side"
 yosys design -reset
 yosys design -copy-from gold -as gold gold
 yosys design -copy-from gate -as gate gate
-yosys equiv_make gold gate equiv
-yosys hierarchy -top equiv
-yosys equiv_simple -seq $depth
-yosys equiv_induct -seq $depth
-yosys tee -o status.txt equiv_status
-yosys equiv_status -assert
+check_ports gold gate
+prove_equal $depth
