@@ -124,7 +124,7 @@ Open, in the order they come next:
   band's first repeater against 320 (361 pins at SS). Three global-route
   attempts failed (runs/top_feet_route.rst); the retimings above shorten
   the timing paths but not the slew.
-- Clock: skew 107.4 ps at FF against 100 on the ECO stage's database
+- Clock: skew 107.4 ps at FF against 100 on the first ECO run's database
   (98.2 ps at SS), clock-pin slew 78.1 ps at TT on 9 pins.
 - Review findings F2 and F3 of the floorplan revision (design review,
   section 4): the FIFO read address from the north band has no budget,
