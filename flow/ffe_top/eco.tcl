@@ -30,7 +30,7 @@ set block [ord::get_db_block]
 # below (EST-0104 in insert_buffer, GRT-0703 or RSZ-0074 in repair_timing).
 proc estimate_changed_nets {before} {
     set changed {}
-    dict for {name terms} [net_pins] {
+    dict for {name terms} [footprint_pins] {
         if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
             lappend changed $name
         }
@@ -43,15 +43,77 @@ proc estimate_changed_nets {before} {
     return [llength $nets]
 }
 
+# A threshold-flavour swap (an L cell for its SL twin) keeps the cell's
+# outline and pin shapes, so the nets on its pins keep their wires. On the
+# second ECO run of the routability-driven route, setup repair swapped the
+# drivers of tile 7's tap_data[11] channel net (wire8021, wire4489) to SL;
+# the net then counted as changed, was routed again on lower layers and
+# became the worst path (444 ps on the net). Snapshots here name each
+# master by its footprint: the name without the flavour, where every
+# flavour of it has the same size and pins, else the full name.
+proc footprint {master} {
+    set key "[$master getWidth] [$master getHeight]"
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend key [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $key
+}
+proc footprint_names {} {
+    set shapes [dict create]
+    set names [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $name found base]} continue
+            dict lappend shapes $base [footprint $master]
+            dict set names $name $base
+        }
+    }
+    set same 0
+    dict for {name base} $names {
+        if {[llength [lsort -unique [dict get $shapes $base]]] == 1} {
+            dict set names $name "$base (any flavour)"
+            incr same
+        } else {
+            dict unset names $name
+        }
+    }
+    puts "masters named by footprint: $same, of [dict size $shapes] cells in up to three flavours"
+    if {$same == 0} { error "no kit master matched a flavour twin" }
+    return $names
+}
+set ::footprint_names [footprint_names]
+proc footprint_name {master} {
+    if {[dict exists $::footprint_names $master]} {
+        return [dict get $::footprint_names $master]
+    }
+    return $master
+}
+proc footprint_pins {} {
+    set pins [dict create]
+    dict for {net terms} [net_pins] {
+        dict set pins $net [lmap term $terms {
+            lreplace $term end end [footprint_name [lindex $term end]]
+        }]
+    }
+    return $pins
+}
+
 remove_fillers
-set before [net_pins]
+set before [footprint_pins]
 global_route -start_incremental
 
-# Masters before the repair, so that only new and resized cells are
-# legalized afterwards and every other cell keeps its place
+# Footprints before the repair, so that only new and resized cells are
+# legalized afterwards and every other cell, a flavour swap among them,
+# keeps its place
 set masters [dict create]
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [footprint_name [[$inst getMaster] getName]]
 }
 
 # A tie cell whose one load moved after global placement stays behind on
@@ -98,6 +160,16 @@ split_slow_leaves 55.0
 puts "nets estimated after the clock edits: [estimate_changed_nets $before]"
 puts "clock edits\n[corner_slacks]"
 
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures when it is read. Read at load, before the extraction and the
+# clock edits, it measured the tree on bare wires: on the second ECO run
+# the stage repaired the sample bus's input hold to +10 ps, and sign-off,
+# measuring the routed tree, read -12.9 ps at FF on seven of them (the
+# south-west registers 78 ps after the mean). It is read again here, on
+# the extraction and the edited tree.
+read_checked_sdc $::env(SDC_FILE)
+puts "port budgets measured again\n[corner_slacks]"
+
 # Repair stays off the nets that run over the array (array_through_nets in
 # flow/ffe_top/load.tcl), whose buffers could only stand at the band edges.
 set over [array_through_nets]
@@ -107,7 +179,7 @@ if {![llength $over] || [llength $through] != [llength $over]} {
 }
 set_dont_touch $through
 puts "nets over the array kept from repair: [llength $through]"
-set mid [net_pins]
+set mid [footprint_pins]
 repair_design -slew_margin 20 -cap_margin 10
 puts "nets estimated after the slew repair: [estimate_changed_nets $mid]"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
@@ -118,7 +190,7 @@ set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint_name [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -133,7 +205,7 @@ global_connect
 puts "repaired, before routing\n[corner_slacks]"
 
 # Nets whose pins were resized, moved or reconnected are routed again
-set after [net_pins]
+set after [footprint_pins]
 set touched [unroute_changed_nets $before $after]
 puts "nets rerouted: $touched"
 # The nets over the array keep their wires beside changed cells: rerouted

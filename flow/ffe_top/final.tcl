@@ -34,6 +34,9 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/6_final.spef
 }
+# The port budgets are measured again on the extracted tree (flow/ffe_top/
+# eco.tcl gives the reason)
+read_checked_sdc $::env(SDC_FILE)
 set slacks [corner_slacks]
 puts "routed, extracted\n$slacks"
 

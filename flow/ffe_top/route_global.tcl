@@ -50,6 +50,11 @@ puts "$route_command $route_args"
 $route_command {*}$route_args
 
 estimate_parasitics -global_routing
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures when it is read; read at load, it measured the tree on bare
+# wires (flow/ffe_top/eco.tcl gives what that cost). It is read again on
+# the global route's parasitics.
+read_checked_sdc $::env(SDC_FILE)
 puts "after global route\n[corner_slacks]"
 
 # ----------------------------------------------------------------------------
