@@ -337,7 +337,7 @@ $(TOP_BUILD)/3_2_place_timed.odb: $(TOP_BUILD)/3_1_place_gp.odb $(TOP_FLOW)/timi
 # Clock trees, routing and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_place_timed.odb $(TOP_FLOW)/cts.tcl $(TOP_SETUP)
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_place_timed.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_SETUP)
 	$(call top_stage,cts)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route_global.tcl $(TOP_SETUP)
@@ -351,7 +351,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route_detail.tc
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/extract.tcl $(TOP_SETUP)
 	$(TOP_ENV) EXTRACT_STAGE=5_2_route $(OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/extract.log 2>&1
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco.tcl $(TOP_SETUP)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_SETUP)
 	$(call top_stage,eco)
 
 # TOP_FINAL_SOURCE=5_2_route builds the final database from the route

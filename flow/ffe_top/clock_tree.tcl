@@ -436,7 +436,12 @@ proc balance_routed {clock corner tolerance ceiling per_buffer} {
 # that half's centre and driven from the same net. On the feet route the
 # tree builder's leaves spread 10 to 14 registers over 80 to 122 um, and
 # sign-off read up to 82.2 ps of clock-pin slew at TT against 60 on 42 pins
-# below seven leaves. Returns the new buffers.
+# below seven leaves. A leaf of one to three registers moves whole to a
+# buffer in series at their centre: the zone taps of the smallest zones stand beside
+# their spine stop and have no tree below them, and on the routability-
+# driven route the tap of the one-register zone of u_foot_2/cfg_step drove
+# 94 um of wire (23.7 fF) to its pin, 80.9 ps of slew at SS and sign-off's
+# worst clock pin (77.8 ps at TT). Returns the new buffers.
 proc split_slow_leaves {limit} {
     set block [ord::get_db_block]
     set added {}
@@ -452,7 +457,7 @@ proc split_slow_leaves {limit} {
                 lappend sinks $iterm
             }
         }
-        if {[llength $sinks] < 4} continue
+        if {![llength $sinks]} continue
         set worst 0.0
         foreach iterm $sinks {
             set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
@@ -466,10 +471,24 @@ proc split_slow_leaves {limit} {
         # Sinks ordered by their distance from the buffer along the axis
         set ranked [lsort -real -index 1 [lmap iterm $sinks point $points {
             list $iterm [expr {abs([lindex $point $axis] - $origin)}] }]]
-        set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-        set name [$inst getName]_split
+        # A small leaf's registers move to a buffer in series at their
+        # centre, a large leaf's far half to a copy beside it
+        if {[llength $ranked] < 4} {
+            set far $ranked
+            set name [$inst getName]_leaf
+            set input $net
+        } else {
+            set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+            set name [$inst getName]_split
+            set input [[$inst findITerm A] getNet]
+        }
+        # A leaf split again in a later round takes the next free name
+        set base $name
+        for {set index 2} {[$block findInst $name] ne "NULL"} {incr index} {
+            set name $base$index
+        }
         set copy [clock_buffer $name [[$inst getMaster] getName] {*}[centre [lmap entry $far { [[lindex $entry 0] getInst] getLocation }]] \
-            [[$inst findITerm A] getNet]]
+            $input]
         set copy_net [[$copy findITerm Y] getNet]
         foreach entry $far {
             set iterm [lindex $entry 0]

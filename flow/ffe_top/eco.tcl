@@ -152,11 +152,24 @@ puts "tie cells moved beside their loads: $ties"
 # measured, and leaves with slow clock pins are split (flow/ffe_top/
 # clock_tree.tcl). The slew limit of 55 ps at SS stands for sign-off's 60
 # ps at TT: on the feet route the flow read 86.7 ps at SS where sign-off
-# read 82.2 ps at TT.
+# read 82.2 ps at TT. A second balance, on the estimates of the new nets,
+# counts the buffers that splitting put in series. (Splitting first
+# crashes the estimate of the new nets, in computeAverageCutResistance,
+# unless a buffer was inserted before in the session.)
 source flow/ffe_top/clock_tree.tcl
 set_propagated_clock [all_clocks]
-balance_routed clk slow 10.0 [expr {270.0 + [tile_insertion]}] 17.4
-split_slow_leaves 55.0
+set ceiling [expr {270.0 + [tile_insertion]}]
+balance_routed clk slow 10.0 $ceiling 17.4
+# A split leaf's near half can stay slow (on the second ECO run, eight
+# registers of u_search's dwell counters at 76.6 ps after the far eight
+# had moved), so leaves are split again on the new estimates, up to three
+# rounds.
+for {set round 0} {$round < 3} {incr round} {
+    set split [llength [split_slow_leaves 55.0]]
+    puts "nets estimated after splitting, round $round: [estimate_changed_nets $before]"
+    if {!$split} break
+}
+balance_routed clk slow 10.0 $ceiling 17.4
 puts "nets estimated after the clock edits: [estimate_changed_nets $before]"
 puts "clock edits\n[corner_slacks]"
 
