@@ -210,11 +210,12 @@ proc iterm_name {iterm} {
 
 # The tile's registers sit its mean insertion after its clock pin, which its
 # timing model gives as the early and late clock-tree path.
-proc tile_insertion {} {
-    set text [read [open $::env(TILE_LIB)]]
+# The slow model by default, the fast one with TILE_LIB_FAST.
+proc tile_insertion {{variable TILE_LIB}} {
+    set text [read [open $::env($variable)]]
     if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> early] ||
         ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> late]} {
-        error "no clock-tree path in $::env(TILE_LIB)"
+        error "no clock-tree path in $::env($variable)"
     }
     return [expr {($early + $late) / 2}]
 }
@@ -369,54 +370,89 @@ proc remove_tap_delay {tap} {
 # On the feet route the routed, extracted tree spread the group means over
 # 364 to 498 ps where the clock stage's placement estimate had 386 to 416.
 # The target is the median group mean, and at least ceiling (the tiles'
-# registers at the specification's share): groups early by more than the
-# tolerance gain delay buffers ahead of their tap, and late ones lose those
-# that the clock stage put there, as far as they have them. The spread so
-# shrinks from both ends while the mean insertion stays where the route put
-# it, which input hold and the latest insertion need. A target at the latest
-# group that could lose nothing (a tile at 467.5 ps) took 83 buffers and
-# moved input hold at FF from -25.8 ps further out.
-proc balance_routed {clock corner tolerance ceiling per_buffer} {
+# registers at the specification's share): late groups lose delay buffers
+# that the clock stage put there, as far as they have them, and early ones
+# gain some. The spread so shrinks from both ends while the mean insertion
+# stays where the route put it, which input hold and the latest insertion
+# need. A target at the latest group that could lose nothing (a tile at
+# 467.5 ps) took 83 buffers and moved input hold at FF from -25.8 ps
+# further out.
+#
+# Both corners count. A delay buffer adds per_slow ps at SS but only
+# per_fast at FF, while the wire and the large buffers of a branch keep
+# about three quarters of their SS delay at FF: on the routed tree of the
+# second ECO run, balanced at SS alone to 417 to 456 ps, the group means
+# spread over 247 to 336 ps at FF (a fit over the 65 groups gave FF = 0.738
+# SS - 5.05 ps a buffer, 6 ps rms), and the earliest groups at FF, one
+# register each behind fourteen buffers, set the flat skew at FF (107.4 ps
+# against 100). Each group therefore takes the count that brings its FF
+# mean nearest the FF median while its SS mean stays within band ps of the
+# SS target (or the count nearest the SS target, where none does); a tie
+# goes to the smaller change. The buffers' flavours cannot serve as a
+# second control: BUFx2's FF-to-SS delay ratio is 0.58 in L and 0.61 in
+# SL.
+proc balance_routed {clock tolerance ceiling per_slow per_fast band} {
     set block    [ord::get_db_block]
-    set internal [tile_insertion]
+    set internal [dict create slow [tile_insertion TILE_LIB] fast [tile_insertion TILE_LIB_FAST]]
     set groups   {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[regexp {^clk_tap_[0-9]+$} $name]} {
-            set offset 0.0
+            set tile 0
         } elseif {[string match *_clk_tap $name]} {
-            set offset [expr {[[[$block findInst [string range $name 0 end-8]] getMaster] getName] eq "ffe_tile" ? $internal : 0.0}]
+            set tile [expr {[[[$block findInst [string range $name 0 end-8]] getMaster] getName] eq "ffe_tile"}]
         } else {
             continue
         }
         set sinks [tap_sinks $inst]
         if {![llength $sinks]} { error "clock tap $name drives no sink" }
-        lappend groups [list $inst $sinks $offset]
+        lappend groups [list $inst $sinks $tile]
     }
-    set means {}
-    foreach group $groups {
-        lassign $group tap pins offset
-        lappend means [expr {[mean_arrival $clock $pins $corner] + $offset}]
+    set means [dict create slow {} fast {}]
+    foreach corner {slow fast} {
+        foreach group $groups {
+            lassign $group tap pins tile
+            dict lappend means $corner [expr {[mean_arrival $clock $pins $corner] + ($tile ? [dict get $internal $corner] : 0.0)}]
+        }
     }
-    set sorted [lsort -real $means]
-    set middle [expr {[llength $sorted] / 2}]
-    set median [expr {[llength $sorted] % 2 ? [lindex $sorted $middle] :
-        ([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}]
-    set target [expr {max($ceiling, $median)}]
+    set medians [dict create]
+    foreach corner {slow fast} {
+        set sorted [lsort -real [dict get $means $corner]]
+        set middle [expr {[llength $sorted] / 2}]
+        dict set medians $corner [expr {[llength $sorted] % 2 ? [lindex $sorted $middle] :
+            ([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}]
+    }
+    set target_slow [expr {max($ceiling, [dict get $medians slow])}]
+    set target_fast [expr {[dict get $medians fast] + ($target_slow - [dict get $medians slow]) * $per_fast / $per_slow}]
     set added 0
     set removed 0
-    foreach group $groups mean $means {
+    set after_slow {}
+    set after_fast {}
+    foreach group $groups slow [dict get $means slow] fast [dict get $means fast] {
         set tap [lindex $group 0]
-        set gap [expr {$target - $mean}]
         set have [llength [tap_delays $tap]]
-        if {$gap >= $tolerance} {
-            set count [expr {max(0, int(round($gap / $per_buffer - 0.2)))}]
-        } elseif {-$gap >= $tolerance} {
-            set count [expr {-min($have, int(round(-$gap / $per_buffer - 0.2)))}]
-        } else {
-            set count 0
+        set gap_slow [expr {$target_slow - $slow}]
+        set gap_fast [expr {$target_fast - $fast}]
+        set count 0
+        if {abs($gap_slow) >= $tolerance || abs($gap_fast) >= $tolerance} {
+            set best {}
+            set nearest {}
+            for {set step [expr {-$have}]} {$step <= 30} {incr step} {
+                set off_slow [expr {abs($gap_slow - $step * $per_slow)}]
+                set off_fast [expr {abs($gap_fast - $step * $per_fast)}]
+                set key [list $off_fast [expr {abs($step)}] $step]
+                if {$off_slow <= $band && (![llength $best] || [lindex $key 0] < [lindex $best 0] - 1e-9 ||
+                    (abs([lindex $key 0] - [lindex $best 0]) < 1e-9 && [lindex $key 1] < [lindex $best 1]))} {
+                    set best $key
+                }
+                if {![llength $nearest] || $off_slow < [lindex $nearest 0]} { set nearest [list $off_slow $step] }
+            }
+            set count [expr {[llength $best] ? [lindex $best 2] : [lindex $nearest 1]}]
         }
-        puts [format "  %-34s %4d sinks  %6.1f ps  %2d delay buffers, %+d" [$tap getName] [llength [lindex $group 1]] $mean $have $count]
+        lappend after_slow [expr {$slow + $count * $per_slow}]
+        lappend after_fast [expr {$fast + $count * $per_fast}]
+        puts [format "  %-34s %4d sinks  %6.1f ps SS  %6.1f ps FF  %2d delay buffers, %+d" \
+            [$tap getName] [llength [lindex $group 1]] $slow $fast $have $count]
         if {$count > 0} {
             set added [delay_tap $tap $count eco_delay $added]
         }
@@ -425,8 +461,12 @@ proc balance_routed {clock corner tolerance ceiling per_buffer} {
             incr removed
         }
     }
-    puts [format "%s: group means %.1f to %.1f ps against %.1f, %d delay buffers added, %d removed" \
-        $clock [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $added $removed]
+    puts [format "%s: group means %.1f to %.1f ps at SS against %.1f, %.1f to %.1f ps at FF against %.1f, %d delay buffers added, %d removed" \
+        $clock [tcl::mathfunc::min {*}[dict get $means slow]] [tcl::mathfunc::max {*}[dict get $means slow]] $target_slow \
+        [tcl::mathfunc::min {*}[dict get $means fast]] [tcl::mathfunc::max {*}[dict get $means fast]] $target_fast $added $removed]
+    puts [format "%s: expected %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" $clock \
+        [tcl::mathfunc::min {*}$after_slow] [tcl::mathfunc::max {*}$after_slow] \
+        [tcl::mathfunc::min {*}$after_fast] [tcl::mathfunc::max {*}$after_fast]]
     return [list $added $removed]
 }
 

@@ -147,19 +147,22 @@ puts "tie cells moved beside their loads: $ties"
 # The clock stage balanced the tap groups on placement estimates. On the
 # first routed top, the FIFO read clocks came 108 ps ahead of the tiles'
 # latest flip-flops, and on the feet route the group means spread over 364
-# to 498 ps. Each group more than 10 ps from the median gains or loses
-# delay buffers ahead of its tap, at 17.4 ps a buffer as the clock stage
-# measured, and leaves with slow clock pins are split (flow/ffe_top/
-# clock_tree.tcl). The slew limit of 55 ps at SS stands for sign-off's 60
-# ps at TT: on the feet route the flow read 86.7 ps at SS where sign-off
-# read 82.2 ps at TT. A second balance, on the estimates of the new nets,
-# counts the buffers that splitting put in series. (Splitting first
+# to 498 ps. Each group more than 10 ps from the median at either corner
+# gains or loses delay buffers ahead of its tap, at 17.4 ps a buffer at SS
+# as the clock stage measured and 7.8 ps at FF (a fit over the second ECO
+# run's groups), keeping its SS mean within 20 ps of the target and its
+# FF mean as near the FF median as that allows (flow/ffe_top/
+# clock_tree.tcl), and leaves with slow clock pins are split. The slew
+# limit of 55 ps at SS stands for sign-off's 60 ps at TT: on the feet
+# route the flow read 86.7 ps at SS where sign-off read 82.2 ps at TT. A
+# second balance, on the estimates of the new nets, counts the buffers
+# that splitting put in series. (Splitting first
 # crashes the estimate of the new nets, in computeAverageCutResistance,
 # unless a buffer was inserted before in the session.)
 source flow/ffe_top/clock_tree.tcl
 set_propagated_clock [all_clocks]
 set ceiling [expr {270.0 + [tile_insertion]}]
-balance_routed clk slow 10.0 $ceiling 17.4
+balance_routed clk 10.0 $ceiling 17.4 7.8 20.0
 # A split leaf's near half can stay slow (on the second ECO run, eight
 # registers of u_search's dwell counters at 76.6 ps after the far eight
 # had moved), so leaves are split again on the new estimates, up to three
@@ -169,7 +172,7 @@ for {set round 0} {$round < 3} {incr round} {
     puts "nets estimated after splitting, round $round: [estimate_changed_nets $before]"
     if {!$split} break
 }
-balance_routed clk slow 10.0 $ceiling 17.4
+balance_routed clk 10.0 $ceiling 17.4 7.8 20.0
 puts "nets estimated after the clock edits: [estimate_changed_nets $before]"
 puts "clock edits\n[corner_slacks]"
 
