@@ -470,6 +470,60 @@ proc balance_routed {clock tolerance ceiling per_slow per_fast band} {
     return [list $added $removed]
 }
 
+# ctrl_clk leads clk by control_lead ps at SS. The register file's
+# requests are launched on ctrl_clk and act on core registers at the feet,
+# across the array in a single core cycle: on the route of the retimed RTL
+# the worst setup path ran from u_axi_regs/write_word_2 to u_foot_2/cfg_step
+# (-193.7 ps at SS, with ctrl_clk 66 ps after clk at its ends), and 185
+# ctrl_clk-to-clk endpoints were under 0. The paths the other way had 80 ps
+# or more to spare, and 20 ctrl_clk-to-clk hold endpoints were within 40 ps
+# at FF, which hold repair covers.
+set control_lead 60.0
+
+# Takes out one delay buffer of a chain: its loads move to its input net
+proc remove_chain_buffer {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads  [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Removes or adds ctrl_clk delay buffers at its port until its mean arrival
+# leads clk's by lead ps at SS, at per_buffer ps a buffer (15.8 ps on the
+# route of the retimed RTL, where three buffers out gave a lead of 46.7 ps
+# from -0.7). Returns the change in buffers.
+proc lead_control_clock {lead per_buffer} {
+    set block [ord::get_db_block]
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ctrl_clk slow]}]
+    set count [expr {int(round(($lead - $gap) / $per_buffer))}]
+    set chain [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[regexp {^ctrl_clk_(eco_)?delay_[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]} }]]
+    if {$count > [llength $chain]} { set count [llength $chain] }
+    for {set index 0} {$index < $count} {incr index} {
+        remove_chain_buffer [$block findInst [lindex $chain $index]]
+    }
+    if {$count < 0} {
+        set port [$block findBTerm ctrl_clk]
+        lassign [$port getFirstPinLocation] found x y
+        set location [list [expr {double($x) / [dbu]}] [expr {double($y) / [dbu]}]]
+        set net [$port getNet]
+        for {set index 0} {$index < -$count} {incr index} {
+            set name ctrl_clk_eco_delay_$index
+            insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins [lmap iterm [$net getITerms] {
+                string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]] \
+                -location $location -buffer_name $name -net_name ${name}_net
+        }
+    }
+    puts [format "ctrl_clk %.1f ps ahead of clk at SS against %.1f: %+d delay buffers of %d" \
+        $gap $lead [expr {-$count}] [llength $chain]]
+    return [expr {-$count}]
+}
+
 # Clock nets whose register clock pins see more than limit ps of slew (at
 # the corner loaded first) are split in two: the far half of those pins,
 # along the net's longer side, moves to a copy of the leaf buffer placed at

@@ -135,8 +135,9 @@ puts [format "clk: %d delay buffers, top registers and FIFO pins %.1f to %.1f ps
 
 # The control tree has a few hundred sinks and comes out far shorter than
 # the core tree, while its registers exchange data with the core's on every
-# control edge. Delay buffers go in ahead of its root until the mean
-# arrivals at the two trees' registers agree within 10 ps at the slow corner.
+# control edge. Delay buffers go in ahead of its root until its mean arrival
+# leads the core tree's by control_lead (flow/ffe_top/clock_tree.tcl gives
+# the reason) within 10 ps at the slow corner.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set root_net  [[$block findBTerm ctrl_clk] getNet]
@@ -157,8 +158,8 @@ set location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu
 set delay_buffers 0
 set per_buffer 20.0
 set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ctrl_clk slow]}]
-for {set round 0} {$round < 5 && $gap >= 10} {incr round} {
-    set count [expr {max(1, int(0.85 * $gap / $per_buffer))}]
+for {set round 0} {$round < 5 && $gap - $control_lead >= 10} {incr round} {
+    set count [expr {max(1, int(0.85 * ($gap - $control_lead) / $per_buffer))}]
     for {set index 0} {$index < $count} {incr index} {
         insert_delay_buffer $root_net $location ctrl_clk_delay_[expr {$delay_buffers + $index}]
     }
@@ -171,8 +172,8 @@ for {set round 0} {$round < 5 && $gap >= 10} {incr round} {
     }
     set gap $new_gap
 }
-if {abs($gap) >= 10} {
-    error "ctrl_clk [format %.1f $gap] ps from clk after $delay_buffers delay buffers"
+if {abs($gap - $control_lead) >= 10} {
+    error "ctrl_clk [format %.1f $gap] ps ahead of clk after $delay_buffers delay buffers, against $control_lead"
 }
 
 set_placement_padding -global -left 0 -right 0

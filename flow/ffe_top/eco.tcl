@@ -174,6 +174,8 @@ for {set round 0} {$round < 3} {incr round} {
 }
 balance_routed clk 10.0 $ceiling 17.4 7.8 20.0
 puts "nets estimated after the clock edits: [estimate_changed_nets $before]"
+lead_control_clock $control_lead 15.8
+puts "nets estimated after the control clock's lead: [estimate_changed_nets $before]"
 puts "clock edits\n[corner_slacks]"
 
 # The port budgets count from the registers' mean clock arrival, which the
