@@ -796,7 +796,12 @@ where the 595 ps did not. The tile's placed timing view keeps its pre-tree
 allowance of 270 ps (``flow/ffe_tile/settings.tcl``), which only the views
 of the placed tile use. The top's own flip-flops and
 SRAMs are balanced to the tiles' flip-flops, within 100 ps of skew over the
-whole core, and the ``ctrl_clk`` tree is balanced to the ``clk`` tree.
+whole core. The ``ctrl_clk`` tree leads the ``clk`` tree by 60 ps at SS
+(mean against mean). The register file's requests are launched on
+``ctrl_clk`` and reach the feet across the array in one core cycle, while
+the paths from ``clk`` to ``ctrl_clk`` had 80 ps or more to spare on the
+route of the retimed RTL, where the requests missed by up to 193.7 ps with
+the trees balanced.
 
 A latency is the mean of the early and late arrival at a register's clock
 pin, measured from the clock pin's own arrival, at each corner and mode. The
