@@ -229,12 +229,21 @@ puts "nets rerouted: $touched"
 # The nets over the array keep their wires beside changed cells: rerouted
 # by the incremental global route, they lost their upper layers (on the
 # routability-driven route, tile 7's tap_data[11] channel net went from 3.6
-# to 8.4 kohm and from 270 to 430 ps). unroute_neighbour_nets passes over
-# special nets, so they are marked special for the call.
-foreach net $over { $net setSpecial }
+# to 8.4 kohm and from 270 to 430 ps). So do the clock nets: on the route
+# of the retimed RTL, the nets from the FIFO macros' taps, which stand at
+# the spine stop beside tile 0, to the macros 80 um away were rerouted as
+# neighbours of the delay buffers added at the taps, and their macros'
+# clocks came 72 to 127 ps later at SS than the stage had balanced them
+# (hold at FF -39.9 ps on FIFO 2's write data). unroute_neighbour_nets
+# passes over special nets, so they are marked special for the call.
+set kept $over
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} { lappend kept $net }
+}
+foreach net $kept { $net setSpecial }
 set beside [unroute_neighbour_nets $before $after]
-foreach net $over { $net clearSpecial }
-puts "nets beside changed cells rerouted: $beside"
+foreach net $kept { $net clearSpecial }
+puts "nets beside changed cells rerouted: $beside, clock nets kept: [expr {[llength $kept] - [llength $over]}]"
 
 # With GRT_CROSSING=1, as in the global route stage, rerouted nets across
 # the tile array keep to the clock layers.
