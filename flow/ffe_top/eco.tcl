@@ -255,7 +255,11 @@ if {[info exists ::env(GRT_CROSSING)] && $::env(GRT_CROSSING)} {
 
 # Should the router still stop on a pin without an access point (DRT-1231),
 # the nets of every cell within 3 um of a changed cell lose their wires and
-# the route runs once more. Its first iterations cover the whole die (20
+# the route runs again, and then those of every cell within 3 um of the
+# cell that the router names, up to three times. On the second ECO run of
+# the retimed RTL's route the first step alone left the router stopping
+# on the same pin (u_search/dwell[48]'s SI), a cell that no changed cell
+# stood beside. Its first iterations cover the whole die (20
 # minutes each on 12 threads); on the routed top the markers came down to
 # about 400 by the seventh iteration and then changed little at 2.5 minutes
 # an iteration, so the ECO's route is bounded at 12.
@@ -266,10 +270,40 @@ if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""}
     set end_iter $::env(ECO_ROUTE_END_ITER)
 }
 set route_args [list -output_drc $::env(BUILD_DIR)/reports/eco_drc.rpt -verbose 1 -droute_end_iter $end_iter]
-if {[catch {detailed_route {*}$route_args} message]} {
-    puts "detailed route stopped ($message), wider reroute"
-    unroute_neighbour_nets $before $after 3.0
-    detailed_route {*}$route_args
+proc unroute_around {name reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+    if {$inst eq "NULL"} { error "the router named $name, which the database does not hold" }
+    set box [$inst getBBox]
+    set gap [expr {round($reach * $dbu)}]
+    set nets [dict create]
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} continue
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $gap || [$near xMin] > [$box xMax] + $gap ||
+            [$near yMax] < [$box yMin] - $gap || [$near yMin] > [$box yMax] + $gap} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {net_name net} $nets { odb::dbWire_destroy [$net getWire] }
+    puts "nets within $reach um of $name unrouted: [dict size $nets]"
+}
+
+for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 3 || ![llength $pins]} { error "detailed route stopped: $message" }
+    puts "detailed route stopped ($message), attempt [expr {$attempt + 1}], wider reroute"
+    if {$attempt == 0} { unroute_neighbour_nets $before $after 3.0 }
+    foreach {line pin} $pins { unroute_around [file dirname $pin] 3.0 }
 }
 
 # ----------------------------------------------------------------------------
