@@ -179,27 +179,28 @@ arrival, with a skew of at most 100 ps over the core (specification, section
 early and late arrival and counted from the clock pin, except for the late
 rows. The figures come from the flat clock-tree script
 (``scripts/clock_tree.sh``) on the final netlists and parasitics of the
-routability-driven top after its first ECO run and of tile run 3 (run
-record "top on the routability-driven placement"). That database is not a
-hand-off, since its setup fails. The functional and shift modes give the
-same figures.
+top on the retimed RTL after its first ECO run and of tile run 3 (run
+record "top on the retimed RTL"). That database is not a hand-off, since
+its setup and hold fail, and the 60 ps lead of ``ctrl_clk`` over ``clk``
+that the specification now sets (section 11) is not in it. The functional
+and shift modes give the same figures.
 
-.. table:: Table 5.2 Clock insertion, routability-driven top after the ECO stage (ps)
+.. table:: Table 5.2 Clock insertion, top on the retimed RTL after the ECO stage (ps)
 
    ==========================================  ==============  ==============  ==============
    Figure                                      SS              TT              FF
    ==========================================  ==============  ==============  ==============
-   ``clk`` reference arrival (mean of the      428.8           337.3           287.9
-   top's 3,114 registers)
-   ``clk``, top registers                      389.9 to 457.3  308.3 to 378.0  255.8 to 336.7
-   ``clk``, tile flip-flops (35,680)           390.0 to 488.1  311.8 to 405.7  260.6 to 363.2
-   ``clk``, SRAM clock pins (18)               422.5 to 445.2  340.3 to 371.8  296.2 to 332.1
-   ``clk``, latest late arrival                521.2           432.8           387.4
-   ``ctrl_clk`` reference arrival (mean of     439.7           346.6           294.3
+   ``clk`` reference arrival (mean of the      440.8           348.1           297.5
+   top's 3,247 registers)
+   ``clk``, top registers                      411.6 to 482.9  324.7 to 385.7  264.0 to 332.8
+   ``clk``, tile flip-flops (35,680)           404.0 to 508.0  331.6 to 402.9  287.4 to 360.6
+   ``clk``, SRAM clock pins (18)               415.2 to 515.3  341.6 to 410.6  302.6 to 358.2
+   ``clk``, latest late arrival                546.7           435.0           384.6
+   ``ctrl_clk`` reference arrival (mean of     435.9           347.5           298.1
    its 191 registers)
-   ``ctrl_clk``, registers                     434.4 to 442.5  341.2 to 349.6  288.6 to 297.7
-   ``ctrl_clk``, latest late arrival           471.4           371.9           316.1
-   ``clk`` skew over all sinks                 98.2            97.4            107.4
+   ``ctrl_clk``, registers                     430.0 to 441.1  342.2 to 352.5  293.0 to 303.3
+   ``ctrl_clk``, latest late arrival           469.9           374.8           322.1
+   ``clk`` skew over all sinks                 111.3           85.9            96.5
    ==========================================  ==============  ==============  ==============
 
 The deserializer's launching registers and the FEC decoder's capturing
@@ -209,9 +210,8 @@ reference moves the port budget of section 4 by the same amount, and an
 earlier launch at the sample port can break hold inside the block.
 
 Not measured by the script: the arrival at the port registers on their
-own. The sign-off ``clocks`` check of the same database found the sample
-bus's input registers up to 48.8 ps after the mean of the port registers
-at FF, against 44.5.
+own. The sign-off ``clocks`` check of the same database found them within
+34.7 ps of their mean at FF, against 44.5.
 
 6. Resets
 =========
@@ -399,34 +399,32 @@ corners.
 
 The top's misses stand in the pending list of its sign-off configuration
 (``signoff/pending``). Its rows are listed in the following table. The
-figures come from the routability-driven top after its first ECO run,
+figures come from the top on the retimed RTL after its first ECO run,
 whose route was bounded at thirteen passes and ended the ECO stage with
-575 router markers (run record "top on the routability-driven
-placement"). The RTL retimings of commits e4e42c3 and b8d6e50 are not in
-that layout.
+257 router markers (run record "top on the retimed RTL").
 
 .. table:: Table 10.1 Open items
 
    ======================  ==============================================================
    Row                     Figure
    ======================  ==============================================================
-   ``ffe_top:slack``       setup -220.0 ps at SS (157 of 16,950 endpoints), from tile
-                           7's ``tap_data`` over a channel net to the search
-                           controller; hold -15.1 ps at FF (20 endpoints), the sample
-                           bus's input ports to their registers
-   ``ffe_top:clocks``      clock-pin slew 78.1 ps at TT on 9 of 3,305 pins, against 60
-                           ps; port skew 48.8 ps at FF on 22 of 341 port registers,
-                           against 44.5
-   ``ffe_top:electrical``  361 pins over the 0.32 ns slew at SS (worst 0.956 ns), 169 at
-                           TT and 160 at FF, on wires that cross the tile array in its
+   ``ffe_top:slack``       setup -152.0 ps at SS (190 of 17,216 endpoints), from the
+                           register file's requests on ``ctrl_clk`` to the feet, passing
+                           at TT and FF; hold -39.9 ps at FF (128 endpoints), FIFO 2's
+                           write data
+   ``ffe_top:clocks``      clock-pin slew 66.5 ps at TT on 4 of 3,438 pins, against 60
+                           ps; port skew passes
+   ``ffe_top:electrical``  330 pins over the 0.32 ns slew at SS (worst 0.874 ns), 182 at
+                           TT and 172 at FF, on wires that cross the tile array in its
                            channels
-   ``ffe_top:routing``     the detailed route does not end on its own: 462 markers
-                           after thirteen passes, 575 after the ECO stage
-   ``ffe_top:drc``         stopped after 20 of about 499 windows
+   ``ffe_top:routing``     the detailed route does not end on its own: 303 markers
+                           after thirteen passes, 257 after the ECO stage
+   ``ffe_top:drc``         not run on this database
    ``ffe_top:lvs``         not reached
    ``ffe_top:record``      no recorded figures, since the sign-off ran in parts
-   ``clock_tree``          skew 107.4 ps at FF against 100 (98.2 ps at SS)
-   ``flat_timing``         setup -226.0 ps at SS (158 endpoints), hold +3.8 ps at FF
+   ``clock_tree``          skew 111.3 ps at SS against 100, top share 359.1 ps against
+                           350
+   ``flat_timing``         setup -152.0 ps at SS (193 endpoints), hold -39.9 ps at FF
    ======================  ==============================================================
 
 A tile whose pins face a column channel away from the bands drives its

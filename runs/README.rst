@@ -58,6 +58,10 @@ runs with a tree. The DRC column counts the router's markers.
    top routability, route        75d8b1b  route         -167.5     \-          -20.2    0         462     flow timer; thirteen passes
    top routability, ECO stage    96fd7cd  sign-off      -220.0     -4,895      -15.1    0         575     parts; channel net rerouted
    top routability, second ECO   35847f8  sign-off      -227.9     -4,420      -12.9    0         473     parts; flavour swap rerouted
+   top retimed, clock tree       e81a21c  clock tree    -148.9     \-          -0.2     \-        \-      291 delay buffers
+   top retimed, global route     e81a21c  global route  -9.0       \-          +3.7     0         \-      repaired, routed again
+   top retimed, route            e81a21c  route         -193.7     \-          -26.5    0         303     flow timer; thirteen passes
+   top retimed, ECO stage        e81a21c  sign-off      -152.0     -7,235      -39.9    0         257     parts; FIFO clocks rerouted
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
@@ -65,12 +69,15 @@ Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
 ``top_placed_timing.rst``, ``tile_routed.rst``, ``top_clock_tree.rst``,
 ``top_routed.rst``, ``top_rerouted.rst``, ``top_west_fifos.rst``,
 ``top_feet_route.rst``, ``top_workload_power.rst``,
-``top_padded_route.rst``, ``top_routability_route.rst``. Layout
+``top_padded_route.rst``, ``top_routability_route.rst``,
+``top_retimed_route.rst``. Layout
 pictures: ``ffe_tile_placed.png``,
 ``ffe_tile_routed.png``, ``ffe_top_placed.png``, ``ffe_top_routed.png``
 (the rerouted top), ``ffe_top_west_routed.png`` (the revised top's
 diagnostic route), ``ffe_top_feet_routed.png`` (the bounded route with
 the registers at the feet), ``ffe_top_padded_routed.png`` (the padded
-top's route, twelve passes) and ``ffe_top_routability_routed.png`` (the
-routability-driven top after its first ECO run). The sign-off figures
-that ``signoff run --record`` keeps are in ``signoff.csv``.
+top's route, twelve passes), ``ffe_top_routability_routed.png`` (the
+routability-driven top after its first ECO run) and
+``ffe_top_retimed_routed.png`` (the retimed RTL after its first ECO
+run). The sign-off figures that ``signoff run --record`` keeps are in
+``signoff.csv``.

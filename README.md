@@ -16,12 +16,12 @@ tap, and a search controller moves weak taps to new delays. The top level
 (`ffe_top`) holds the FIFOs, the slicer, the search controller and an
 AXI4-Lite register file. The kit is ASAP7.
 
-![Routed top level](runs/ffe_top_routability_routed.png)
+![Routed top level](runs/ffe_top_retimed_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their covering tests are in
 `doc/design_review.rst`, and the integration notes are in
-`doc/integration.rst`. The picture is the routability-driven top after its
+`doc/integration.rst`. The picture is the top on the retimed RTL after its
 first ECO run (the tiles in four columns, the nine FIFO macros in three
 stacks at the left), made by `flow/ffe_top/image.tcl`.
 
@@ -39,22 +39,20 @@ Open: the top (`ffe_top`) is **not signed off**, and release 1.0 has not
 been made. The top's floorplan was revised (commit 002716b): the nine FIFO
 macros stand in the west region, the power grid keeps its M5 VDD stripes
 over the rows under the tile array, and port buffers stand at their pins.
-On it, sign-off's IR check passes (1.30% against 2%). Its latest route, on
-the routability-driven placement of commit 75d8b1b, ended at its bound of
-thirteen passes with 462 markers, 384 of them at the feet of two column
-channels in the south band, and 27 in the north band against 1,995 on
-the padded placement (runs/top_routability_route.rst). Two ECO runs on
-it read -220.0 ps and -227.9 ps of setup at SS and -15.1 ps and -12.9 ps
-of hold at FF in sign-off, with 575 and 473 markers. Their worst path is
-a channel net that the stage rerouted onto lower layers: commit 32c8334
-keeps such nets routed beside changed cells, but the second run still
-rerouted this one because the repair had swapped its buffers' threshold
-flavour. The two worst setup paths of that route, which cross the array
-in channel wires, are retimed in the RTL (commits e4e42c3 and b8d6e50,
-see the freeze table) but not yet placed and routed: the top's figures
-below come from RTL 591fe4f. The scan-shift and top SLVT figures in the
-table come from the rerouted top of the previous floorplan
-(runs/top_rerouted.rst), which no later run has replaced.
+On it, sign-off's IR check passes (1.30% against 2%). The retimed RTL
+(commits e4e42c3 and b8d6e50) was built from synthesis on the
+routability-driven placement settings of commit 75d8b1b and routed in
+thirteen passes to 303 markers, 228 of them at tile 0's lower left corner,
+where a clock spine stop, nine taps and their delay buffers stand. Its
+first ECO run (flow e81a21c) reads in sign-off -152.0 ps of setup at SS,
+passing at TT and FF, and -39.9 ps of hold at FF, with port skew passing
+and 257 markers (runs/top_retimed_route.rst). The worst setup paths are
+the register file's requests from `ctrl_clk` to the feet; the hold misses
+are FIFO 2's write data, whose clock the ECO stage's reroute made late.
+The flow since then leads `ctrl_clk` by 60 ps, which took the second ECO
+run's repair from -107.4 to -43.3 ps before its route, and keeps the
+clock nets routed, but that run stopped in its route on a pin without an
+access point, so neither fix has a routed result yet.
 
 The targets against the measured results are given below. Each figure names
 the run and the commit that made it.
@@ -72,18 +70,18 @@ the run and the commit that made it.
 | Tile size | 27,000 cells planned | 22,440 synthesized | tile sign-off, run 3, commit 1e5501c |
 | Tile outline 2:1, 58% start | | 102.6 x 51.3 um, 57.5% | runs/tile_placed_timing.rst, commit e91a45a |
 | SLVT share | at most 32% | tile 12.19% | `scripts/layout_checks.sh tile` on the final database, tile run 3, commit 1e5501c |
-| Top setup slack at SS, routed | met | -227.9 ps, 144 of 16,950 endpoints (tile 7's `tap_data[11]` on a channel net that the ECO stage rerouted onto lower layers after a threshold-flavour swap, to the search controller's `strong_tile[7]`), after the second ECO run on a route bounded at thirteen passes; -43.2 ps at TT on 1 endpoint; the first ECO run read -220.0 ps (157 endpoints) | top sign-off `--only slack,clocks,electrical` on the routability-driven top (runs/top_routability_route.rst; placement 75d8b1b, ECO 35847f8 and 96fd7cd, RTL 591fe4f) |
-| Top hold slack | met | -12.9 ps at FF on 7 endpoints (input ports of the sample bus to their registers); first ECO run -15.1 ps on 20 | same runs |
-| Top slew (electrical) | 320 ps | 356 pins over at SS (worst 988.0 ps), 169 at TT, 159 at FF, on channel wires from the tiles' edge pins; capacitance passes | same runs |
-| Top clock-pin slew | 60 ps at TT | 77.8 ps on 9 of 3,305 pins (`u_foot_2/cfg_step`); port skew at FF 46.2 ps against 44.5 on 6 of 341 port registers (22 in the first ECO run) | same runs |
-| Top router markers | 0 | 462 after thirteen passes (bound), 384 of them at the feet of the channels beside tile 0 and between columns C1 and C2; 473 after the second ECO run's nine passes (575 after the first) | runs/top_routability_route.rst, placement 75d8b1b; the padded placement ended at 2,381 after twelve (runs/top_padded_route.rst) |
-| Top global route | no overflow | no overflow, -13.4 ps at SS and +1.6 ps at FF after repair (padded placement); -11.0 ps and +3.2 ps on the routability-driven placement | runs/top_padded_route.rst, commits 4307a68 and 75d8b1b |
+| Top setup slack at SS, routed | met | -152.0 ps, 190 of 17,216 endpoints (the register file's requests on `ctrl_clk`, `u_axi_regs/write_word_2` to `u_foot_2/cfg_step`); passes at TT (+44.0 ps) and FF; the earlier RTL's best was -220.0 ps | top sign-off `--only slack,clocks,electrical` on the retimed RTL after its first ECO run (runs/top_retimed_route.rst; RTL e4e42c3 and b8d6e50, flow e81a21c, build `ffe_top_h`) |
+| Top hold slack | met | -39.9 ps at FF on 128 endpoints (FIFO 2's write data: the ECO stage's reroute of the FIFO taps' clock nets made their clock 43 ps later at FF than balanced) | same run |
+| Top slew (electrical) | 320 ps | 330 pins over at SS (worst 873.9 ps), 182 at TT, 172 at FF, on channel wires from the tiles' edge pins; capacitance passes | same run |
+| Top clock-pin slew | 60 ps at TT | 66.5 ps on 4 of 3,438 pins (`u_core_regs/tap_snapshot[204]`); port skew passes at every corner (34.7 ps at FF against 44.5) | same run |
+| Top router markers | 0 | 303 after thirteen passes (bound), 228 of them in 5 by 7 um at tile 0's lower left corner, where a clock spine stop, nine taps and their delay buffers stand; 257 after the first ECO run's nine passes | runs/top_retimed_route.rst (build `ffe_top_h`) |
+| Top global route | no overflow | no overflow, -9.0 ps at SS and +3.7 ps at FF after repair (retimed RTL); -11.0 ps and +3.2 ps on the earlier RTL | runs/top_retimed_route.rst; runs/top_routability_route.rst |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
-| Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: rerouted top, flow 58144e8; tile: run 3, commit 1e5501c) |
-| Insertion 595 ps, skew 100 ps | | after the ECO stage: latest 521.2 ps; skew 98.2 ps at SS, 97.4 at TT, 107.4 at FF (CLOCK TREE FAIL at FF, `u_foot_2/cfg_enable[1]` to tile 3's latest flip-flop); top share to tile pins up to 341.8 ps against 350, tile share up to 155.7 ps against 200 | `scripts/clock_tree.sh` on the routability-driven top (runs/top_routability_route.rst; ECO 96fd7cd; limits of commit 9505cbe) |
-| Flat setup and hold | met | -226.0 ps at SS (158 endpoints), hold +3.8 ps at FF (the flat timing holds no port budgets) | `scripts/flat_timing.sh` on the same database |
-| Top SLVT share | at most 32% | 20.92% of the top's own cells | `scripts/layout_checks.sh top` on the rerouted top's final database (flow 58144e8) |
+| Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: retimed RTL after its first ECO run, build `ffe_top_h`; tile: run 3, commit 1e5501c) |
+| Insertion 595 ps, skew 100 ps | | after the first ECO run on the retimed RTL: latest 546.7 ps; skew 111.3 ps at SS (CLOCK TREE FAIL, tile 10 to FIFO 2's RAM 1), 85.9 at TT, 96.5 at FF; top share to tile pins up to 359.1 ps against 350 (tiles 7 and 8) | `scripts/clock_tree.sh` on the same database |
+| Flat setup and hold | met | -152.0 ps at SS (193 endpoints), hold -39.9 ps at FF (122 endpoints) | `scripts/flat_timing.sh` on the same database |
+| Top SLVT share | at most 32% | 21.37% of the top's own cells | `scripts/layout_checks.sh top` on the same database |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst, commit 89cfd3d |
 | Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels, on the retimed RTL too (top 29 of 30 and 20 of 20 in control); the same two survivors, both proven equivalent at the top | `signoff run --only mutants` in `make ci` (run of the test command on commit e754792); `verify/equivalence/run.sh` (design review, section 5; commit a6b3ef2) |
 | Coverage (90% lines and branches) | | PASS (top, retimed RTL: 547 of 548 lines, 211 of 213 branches) | `signoff run --only coverage` in `make ci` (run of the test command on commit e754792) |
@@ -94,38 +92,36 @@ scripts below confirm them.
 
 Open, in the order they come next:
 
-- The top on the retimed RTL (commits e4e42c3 and b8d6e50) has not been
-  synthesized, placed or routed. The retimings end the two channel
-  paths that limited every route so far (`tap_data` to the search
-  controller's strength test, and the depth limits to the feet's
-  `cfg_step`) at registers; their gain is not measured.
-- The top's detailed route does not end on its own. On the
-  routability-driven placement 384 of the 462 markers left after thirteen
-  passes lie where two column channels meet the south band (beside tile
-  0, where the west FIFOs' row data turn east, and between columns C1 and
-  C2), on M2 to M4 (runs/top_routability_route.rst).
-- The ECO stage reroutes channel nets onto lower layers (tile 7's
-  `tap_data[11]`, 3.6 to 8.4 kohm, 270 to about 440 ps). Commit 32c8334
-  keeps the nets over the array routed beside changed cells; the second
-  run still rerouted this net because its buffers changed threshold
-  flavour, whose layout is the same, so such a swap should keep the
-  wires. A hold margin of 30 ps for the input ports' misses inserted
-  6,467 hold buffers and was withdrawn (commit 35847f8).
-- Port registers and input hold: the sample bus's input registers hang
-  on the tree's south-west branch, which arrives 46.2 to 48.8 ps after the
-  mean of the port registers at FF (limit 44.5), so input hold at FF
-  misses by 12.9 to 15.1 ps on 7 to 20 endpoints. The branch has no delay buffers for the
-  balance to remove.
+- The ECO stage on the retimed RTL's route with the `ctrl_clk` lead, the
+  kept clock nets and the wider fallback after a pin without an access
+  point (commits 29d642f, 6ac8e28 and 3f41734) has not completed: its
+  first attempt stopped on `u_search/dwell[48]`'s SI (DRT-1231) twice.
+- The top's detailed route does not end on its own. On the retimed RTL
+  228 of its 303 markers lie in 5 by 7 um at tile 0's lower left corner,
+  where the clock stage put the second west spine stop, the taps it
+  drives (six of them for FIFOs 2 and 3, whose macros stand 80 um away)
+  and their delay buffers, 49 clock cells in 12 by 12 um, beside tile 0's
+  corner pins and the west FIFOs' row data turning east. The taps and
+  the stop should stand clear of the corner (runs/top_retimed_route.rst).
+- Setup at SS: the register file's requests from `ctrl_clk` to the feet
+  and the core's offsets (-152.0 ps, 190 endpoints). The lead of
+  `ctrl_clk` is the first fix; the request decode could act in the
+  request's second core cycle, with the multicycle proven, if that is
+  not enough.
+- Hold at FF: the ECO stage's reroute of the FIFO taps' clock nets made
+  FIFO 2's clock late (-39.9 ps, 128 endpoints). Commit 6ac8e28 keeps
+  those nets routed.
+- Clock: skew 111.3 ps at SS against 100 and a top share of 359.1 ps
+  against 350 on the same database, both at the FIFO and tile taps whose
+  clock nets were rerouted; clock-pin slew 66.5 ps at TT on 4 pins. At
+  FF the two-corner balance brought the skew from 107.4 to 96.5 ps.
 - Sign-off of the top: routing, DRC and LVS were not run to their end.
   The DRC deck runs at four 10 um windows a minute on four jobs, about
   two hours for the top's 499 windows, and its run held 18 GB.
 - Long wires across the tile array: channel nets from the tiles' edge
-  pins drive up to about 250 um of wire, with up to 956 ps of slew at the
-  band's first repeater against 320 (361 pins at SS). Three global-route
-  attempts failed (runs/top_feet_route.rst); the retimings above shorten
-  the timing paths but not the slew.
-- Clock: skew 107.4 ps at FF against 100 on the first ECO run's database
-  (98.2 ps at SS), clock-pin slew 78.1 ps at TT on 9 pins.
+  pins drive up to about 250 um of wire, with up to 874 ps of slew at the
+  band's first repeater against 320 (330 pins at SS). Three global-route
+  attempts failed (runs/top_feet_route.rst).
 - Review findings F2 and F3 of the floorplan revision (design review,
   section 4): the FIFO read address from the north band has no budget,
   and nothing keeps the cascade rows off the stacks' pin edges on M6 (no
@@ -150,7 +146,7 @@ Open, in the order they come next:
 
 The RTL is frozen at commit 694bd5e. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, given in its
-commit. Changes since the freeze (the last two are not yet in any layout):
+commit. Changes since the freeze:
 
 | Commit | Change | Reason |
 |---|---|---|
