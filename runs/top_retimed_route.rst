@@ -149,8 +149,13 @@ and again after the fallback had unrouted the nets of every cell within 3
 um of a changed cell (2,565 nets), so the stage ended without a
 database after 40.4 minutes. The fallback now also unroutes the nets
 within 3 um of the cell the router names, up to three attempts (commit
-3f41734). That version was started again on the same route; it had not
-reached its route when this record was written.
+3f41734). Started again on the same route with that version, the stage
+reached the same figures before its route, stopped once more on the
+same pin, unrouted the 234 nets within 3 um of it and routed on: its
+second attempt finished its first pass with 45,589 markers. The run was
+then in its second pass and was stopped unfinished at the end of the
+working session, so the second ECO run has no final database and no
+sign-off figures.
 
 .. table:: Table 3 Flow timer before the ECO stage's route
 

@@ -51,8 +51,10 @@ the register file's requests from `ctrl_clk` to the feet; the hold misses
 are FIFO 2's write data, whose clock the ECO stage's reroute made late.
 The flow since then leads `ctrl_clk` by 60 ps, which took the second ECO
 run's repair from -107.4 to -43.3 ps before its route, and keeps the
-clock nets routed, but that run stopped in its route on a pin without an
-access point, so neither fix has a routed result yet.
+clock nets routed. That run's route stopped on a pin without an access
+point; with the wider fallback of commit 3f41734 it routed past that pin
+but was stopped unfinished at the end of the working session, so neither
+fix has a routed result yet.
 
 The targets against the measured results are given below. Each figure names
 the run and the commit that made it.
@@ -94,8 +96,10 @@ Open, in the order they come next:
 
 - The ECO stage on the retimed RTL's route with the `ctrl_clk` lead, the
   kept clock nets and the wider fallback after a pin without an access
-  point (commits 29d642f, 6ac8e28 and 3f41734) has not completed: its
-  first attempt stopped on `u_search/dwell[48]`'s SI (DRT-1231) twice.
+  point (commits 29d642f, 6ac8e28 and 3f41734) has not completed. Its
+  first attempt stopped on `u_search/dwell[48]`'s SI (DRT-1231) twice;
+  the second routed past it and was stopped in its second pass at the
+  end of the working session (about 75 minutes a run on 12 threads).
 - The top's detailed route does not end on its own. On the retimed RTL
   228 of its 303 markers lie in 5 by 7 um at tile 0's lower left corner,
   where the clock stage put the second west spine stop, the taps it
@@ -184,7 +188,9 @@ The test command, which CI runs through `.ci/run`, is:
 On a clean checkout with an empty HOME it took 16 minutes at commit
 c704ae5 (6 cores), 13.5 minutes at commit 44644cf, 16.4 minutes at
 commit b8ea179, 19.1 minutes at commit e754792 with `NUM_CORES=4`
-beside a route, and 17.5 minutes at commit f802cdc (CI PASS both). It runs the reference model's tests, generates the bench
+beside a route, 17.5 minutes at commit f802cdc, and 30.9 minutes at
+commit 4f6cb10 at the lowest priority beside a 12-thread ECO run (CI PASS
+each). It runs the reference model's tests, generates the bench
 vectors from the model, and runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the four-state reset
 check (`scripts/reset_check.sh`), the decision-to-update latency script
