@@ -220,6 +220,17 @@ proc tile_insertion {{variable TILE_LIB}} {
     return [expr {($early + $late) / 2}]
 }
 
+# A delay buffer at location ahead of every load of net; insert_buffer
+# crashes without a name for the buffer
+proc insert_delay_buffer {net location name} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pins] -location $location \
+        -buffer_name $name -net_name ${name}_net
+}
+
 # Delay buffers ahead of each group's tap until every group's mean arrival
 # is within tolerance of the latest group's before balancing, or of ceiling
 # if that is earlier; groups later than the target stay as they are. Groups: {tap
@@ -351,18 +362,25 @@ proc tap_delays {tap} {
     return $chain
 }
 
-# Takes out the delay buffer nearest a tap: the tap's input moves to the
-# buffer's input net, and the buffer and its output net go
+# Takes out one delay buffer of a chain: its loads move to its input net,
+# and the buffer and its output net go
+proc remove_chain_buffer {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads  [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Takes out the delay buffer nearest a tap
 proc remove_tap_delay {tap} {
     set inst [lindex [tap_delays $tap] 0]
     if {$inst eq ""} { error "no delay buffer ahead of [$tap getName]" }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set pin [$tap findITerm A]
-    $pin disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    $pin connect $input
+    remove_chain_buffer $inst
 }
 
 # One round of balance on the routed tree, from the parasitics already
@@ -480,19 +498,6 @@ proc balance_routed {clock tolerance ceiling per_slow per_fast band} {
 # at FF, which hold repair covers.
 set control_lead 60.0
 
-# Takes out one delay buffer of a chain: its loads move to its input net
-proc remove_chain_buffer {inst} {
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set loads  [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
 # Removes or adds ctrl_clk delay buffers at its port until its mean arrival
 # leads clk's by lead ps at SS, at per_buffer ps a buffer (15.8 ps on the
 # route of the retimed RTL, where three buffers out gave a lead of 46.7 ps
@@ -511,12 +516,8 @@ proc lead_control_clock {lead per_buffer} {
         set port [$block findBTerm ctrl_clk]
         lassign [$port getFirstPinLocation] found x y
         set location [list [expr {double($x) / [dbu]}] [expr {double($y) / [dbu]}]]
-        set net [$port getNet]
         for {set index 0} {$index < -$count} {incr index} {
-            set name ctrl_clk_eco_delay_$index
-            insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins [lmap iterm [$net getITerms] {
-                string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]] \
-                -location $location -buffer_name $name -net_name ${name}_net
+            insert_delay_buffer [$port getNet] $location ctrl_clk_eco_delay_$index
         }
     }
     puts [format "ctrl_clk %.1f ps ahead of clk at SS against %.1f: %+d delay buffers of %d" \

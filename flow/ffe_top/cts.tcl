@@ -142,16 +142,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set root_net  [[$block findBTerm ctrl_clk] getNet]
 lassign [[$block findBTerm ctrl_clk] getFirstPinLocation] found port_x port_y
-# insert_buffer crashes without a name for the buffer
-proc insert_delay_buffer {root_net location name} {
-    set pins {}
-    foreach iterm [$root_net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pins] -location $location \
-        -buffer_name $name -net_name ${name}_net
-}
-
 # Each timing update takes minutes at this size, so the buffers go in a few
 # rounds, each aimed short of the gap by what the last round measured.
 set location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]]
