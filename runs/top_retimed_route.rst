@@ -20,7 +20,8 @@ Stages to the route
 -------------------
 
 Synthesis, floorplan and placement took under seven minutes on 12
-threads, the clock stage 7 minutes and the global route 25 minutes.
+threads, the clock stage 7 minutes and the global route 25 minutes. The
+scripts of these stages and of the route are those of commit e81a21c.
 
 .. table:: Table 1 Flow timer by stage, retimed RTL against the earlier RTL
 

@@ -76,11 +76,11 @@ the run and the commit that made it.
 | Top hold slack | met | -39.9 ps at FF on 128 endpoints (FIFO 2's write data: the ECO stage's reroute of the FIFO taps' clock nets made their clock 43 ps later at FF than balanced) | same run |
 | Top slew (electrical) | 320 ps | 330 pins over at SS (worst 873.9 ps), 182 at TT, 172 at FF, on channel wires from the tiles' edge pins; capacitance passes | same run |
 | Top clock-pin slew | 60 ps at TT | 66.5 ps on 4 of 3,438 pins (`u_core_regs/tap_snapshot[204]`); port skew passes at every corner (34.7 ps at FF against 44.5) | same run |
-| Top router markers | 0 | 303 after thirteen passes (bound), 228 of them in 5 by 7 um at tile 0's lower left corner, where a clock spine stop, nine taps and their delay buffers stand; 257 after the first ECO run's nine passes | runs/top_retimed_route.rst (build `ffe_top_h`) |
-| Top global route | no overflow | no overflow, -9.0 ps at SS and +3.7 ps at FF after repair (retimed RTL); -11.0 ps and +3.2 ps on the earlier RTL | runs/top_retimed_route.rst; runs/top_routability_route.rst |
+| Top router markers | 0 | 303 after thirteen passes (bound), 228 of them in 5 by 7 um at tile 0's lower left corner, where a clock spine stop, nine taps and their delay buffers stand; 257 after the first ECO run's nine passes | runs/top_retimed_route.rst (flow e81a21c, build `ffe_top_h`) |
+| Top global route | no overflow | no overflow, -9.0 ps at SS and +3.7 ps at FF after repair (retimed RTL); -11.0 ps and +3.2 ps on the earlier RTL | runs/top_retimed_route.rst (flow e81a21c, build `ffe_top_h`); runs/top_routability_route.rst (commit 75d8b1b) |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
-| Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: retimed RTL after its first ECO run, build `ffe_top_h`; tile: run 3, commit 1e5501c) |
+| Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: retimed RTL after its first ECO run, flow e81a21c, build `ffe_top_h`; tile: run 3, commit 1e5501c) |
 | Insertion 595 ps, skew 100 ps | | after the first ECO run on the retimed RTL: latest 546.7 ps; skew 111.3 ps at SS (CLOCK TREE FAIL, tile 10 to FIFO 2's RAM 1), 85.9 at TT, 96.5 at FF; top share to tile pins up to 359.1 ps against 350 (tiles 7 and 8) | `scripts/clock_tree.sh` on the same database |
 | Flat setup and hold | met | -152.0 ps at SS (193 endpoints), hold -39.9 ps at FF (122 endpoints) | `scripts/flat_timing.sh` on the same database |
 | Top SLVT share | at most 32% | 21.37% of the top's own cells | `scripts/layout_checks.sh top` on the same database |
