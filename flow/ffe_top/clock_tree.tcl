@@ -11,7 +11,8 @@
 #
 #   1. Taps. The registers are split into zones of at most ZONE_SINKS within
 #      ZONE_SPAN um, each driven by a tap buffer at its centre; each tile's
-#      clock pin and each FIFO macro's two clock pins get a tap of their own.
+#      clock pin and each FIFO macro's two clock pins get a tap of their own,
+#      the macro's beside its pins.
 #   2. Trunk. From a root buffer beside the port, two spines of buffers run
 #      along the tile array's long edges, and each tap hangs on the nearest
 #      spine buffer. A tree that split the taps by their centres crossed the
@@ -32,6 +33,13 @@ set tap_buffer    BUFx16f_ASAP7_75t_SL
 set tile_buffer   BUFx24_ASAP7_75t_SL
 set fifo_buffer   BUFx8_ASAP7_75t_SL
 set delay_buffer  BUFx2_ASAP7_75t_L
+# The south spine runs this far below the tile array, in the band's empty
+# lower half: the column feet fill its upper 12 um at the channel mouths,
+# where the bottom tiles' corner pins also are. On the retimed RTL's route,
+# with the spine one row below the array, 267 of the 303 router markers
+# stood within 8 um of the stops at tile 0's and tile 8's lower left
+# corners (runs/top_retimed_route.rst).
+set south_spine_clear_um 18.0
 
 proc dbu {} { return [[ord::get_db_tech] getDbUnitsPerMicron] }
 
@@ -105,7 +113,8 @@ proc zones {sinks max_sinks max_span} {
 }
 
 # Two spines of buffers run along the tile array's long edges, one under it
-# in the south band and one over it in the north band, from a hub above the
+# in the south band (south_spine_clear_um below the array) and one over it
+# in the north band, from a hub above the
 # root out to both ends, a buffer every spine_pitch um. The north hub is fed
 # straight up the middle channel. Each spine stop is a pair: a through buffer
 # that drives the wire to the next stop, and a local buffer beside it that
@@ -116,7 +125,11 @@ proc zones {sinks max_sinks max_span} {
 # A tile's tap stays where it was put, beside the tile's clock pin or at the
 # end of the pin's channel, since a tap at a stop put 200 um of wire ahead
 # of the pin (78 ps and 235 ps of slew at SS). It hangs on a through buffer,
-# which its single input hardly loads.
+# which its single input hardly loads. A FIFO macro's tap also stays beside
+# its macro's clock pins, where its delay buffers then go too, and hangs on
+# a local buffer: at the stop, the six taps of FIFO 2 and 3 and their delay
+# buffers stood among tile 0's corner pins, and their nets, rerouted there
+# by the ECO stage, came 72 to 127 ps late at SS.
 #
 # A tap joins the stop with the least estimated arrival at the slow corner,
 # from the placed tree's trial: a through buffer's output 85 ps after the
@@ -131,7 +144,8 @@ proc build_spines {taps root_net root_x} {
     set pitch [expr {round($::spine_pitch_um * [dbu])}]
     set reach [expr {round(20.0 * [dbu])}]
     set stops {}
-    foreach side {south north} y [list [expr {$y0 - 2 * $row}] [expr {$y1 + $row}]] base {85.0 167.0} {
+    set south_y [expr {$y0 - round($::south_spine_clear_um * [dbu])}]
+    foreach side {south north} y [list $south_y [expr {$y1 + $row}]] base {85.0 167.0} {
         set hub [clock_buffer clk_${side}_hub $::trunk_buffer $root_x $y $root_net]
         set local [clock_buffer clk_${side}_hub_local $::trunk_buffer $root_x $y [[$hub findITerm Y] getNet]]
         lappend stops [list $root_x $y $hub through $base] [list $root_x $y $local local [expr {$base + 35.0}]]
@@ -152,6 +166,7 @@ proc build_spines {taps root_net root_x} {
     foreach tap $taps {
         lassign $tap x y iterm kind
         set wanted [expr {$kind eq "tile" ? "through" : "local"}]
+        # kind: tile, fifo or zone
         set best ""
         foreach stop $stops {
             lassign $stop stop_x stop_y driver role latency
@@ -164,7 +179,7 @@ proc build_spines {taps root_net root_x} {
             }
         }
         $iterm connect [[$best findITerm Y] getNet]
-        if {$kind ne "tile"} { beside_driver [$iterm getInst] }
+        if {$kind eq "zone"} { beside_driver [$iterm getInst] }
     }
     return [expr {[llength $stops] / 2}]
 }

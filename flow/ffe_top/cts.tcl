@@ -62,7 +62,7 @@ foreach zone [zones $sinks $zone_sinks [expr {$zone_span_um * $dbu}]] {
     set net [[$tap findITerm Y] getNet]
     foreach sink $zone { [lindex $sink 2] connect $net }
     lappend zone_nets [$net getName]
-    lappend groups [list $tap [lmap sink $zone { iterm_name [lindex $sink 2] }] 0.0]
+    lappend groups [list $tap [lmap sink $zone { iterm_name [lindex $sink 2] }] 0.0 zone]
     incr index
 }
 puts "clk: [llength $zone_nets] register zones"
@@ -72,14 +72,20 @@ foreach iterm $tile_pins {
     lassign [$iterm getAvgXY] found x y
     set tap [clock_buffer [[$iterm getInst] getName]_clk_tap $tile_buffer $x $y]
     $iterm connect [[$tap findITerm Y] getNet]
-    lappend groups [list $tap [list [iterm_name $iterm]] $internal]
+    lappend groups [list $tap [list [iterm_name $iterm]] $internal tile]
 }
 
+# A macro's tap stands 2 um out from the middle of its two clock pins, on
+# the side of the macro's edge that they are on
 dict for {inst pins} $fifos {
-    lassign [[lindex $pins 0] getAvgXY] found x y
+    set points [lmap iterm $pins { lrange [$iterm getAvgXY] 1 2 }]
+    lassign [centre $points] x y
+    set box [$inst getBBox]
+    set out [expr {2.0 * $dbu}]
+    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $out - 0.54 * $dbu : [$box xMax] + $out}]
     set tap [clock_buffer [$inst getName]_clk_tap $fifo_buffer $x $y]
     foreach iterm $pins { $iterm connect [[$tap findITerm Y] getNet] }
-    lappend groups [list $tap [lmap iterm $pins { iterm_name $iterm }] 0.0]
+    lappend groups [list $tap [lmap iterm $pins { iterm_name $iterm }] 0.0 fifo]
 }
 
 # ----------------------------------------------------------------------------
@@ -88,9 +94,9 @@ dict for {inst pins} $fifos {
 
 set taps {}
 foreach group $groups {
-    lassign $group tap pins offset
+    lassign $group tap pins offset kind
     lassign [$tap getLocation] x y
-    lappend taps [list $x $y [$tap findITerm A] [expr {$offset > 0 ? "tile" : "zone"}]]
+    lappend taps [list $x $y [$tap findITerm A] $kind]
 }
 set root [clock_buffer clk_root $trunk_buffer $clock_x [expr {$clock_y + round(0.27 * $dbu)}] $clock_net]
 set spine_buffers [build_spines $taps [[$root findITerm Y] getNet] $clock_x]
@@ -105,7 +111,7 @@ clock_tree_synthesis -clk_nets [concat $zone_nets ctrl_clk] \
     -root_buf $clock_root -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50
 foreach group $groups {
-    if {[lindex $group 2] == 0.0} { beside_driver [lindex $group 0] }
+    if {[lindex $group 3] eq "zone"} { beside_driver [lindex $group 0] }
 }
 repair_clock_nets -max_wire_length 120
 detailed_placement
