@@ -157,6 +157,49 @@ foreach inst [lsort -unique $gate_cells] {
 puts "dec_valid gate: [llength [lsort -unique $gate_cells]] cells beside the port"
 
 # ----------------------------------------------------------------------------
+# Tie cells of the tiles' outer edge pins
+# ----------------------------------------------------------------------------
+
+# Tile 0's 432 sum inputs are tied low, as the cascade starts there. Global
+# placement puts the tie of a hard block's pin at the block's origin, so all
+# 432 stood around tile 0's lower left corner, most of them over 30 um from
+# their pins along its south edge, and their nets converged there: with the
+# clock spine moved away from that corner, it still held 138 of the 265
+# router markers after thirteen passes of the route of build ffe_top_i,
+# among them tie nets. The tie of a pin on the
+# tile array's outer edge goes just outside that edge, level with its pin.
+# Ties of pins that face a channel stay, since the channels have no rows.
+lassign [array_box] array_x0 array_y0 array_x1 array_y1
+set row_height [expr {round(0.27 * $dbu)}]
+set edge_ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    if {[[[$load getInst] getMaster] getName] ne "ffe_tile"} continue
+    lassign [$load getAvgXY] found pin_x pin_y
+    set box [[$load getInst] getBBox]
+    # The pin's edge is the nearest of the tile's four
+    set edges [lsort -integer -index 0 [list \
+        [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {$array_y0 - $row_height}] [expr {[$box yMin] - $array_y0 < $row_height * 10}]] \
+        [list [expr {[$box yMax] - $pin_y}] $pin_x $array_y1 [expr {$array_y1 - [$box yMax] < $row_height * 10}]] \
+        [list [expr {$pin_x - [$box xMin]}] [expr {$array_x0 - [[$inst getMaster] getWidth]}] $pin_y [expr {[$box xMin] - $array_x0 < $row_height * 10}]] \
+        [list [expr {[$box xMax] - $pin_x}] $array_x1 $pin_y [expr {$array_x1 - [$box xMax] < $row_height * 10}]]]]
+    lassign [lindex $edges 0] distance x y outer
+    if {!$outer} continue
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    incr edge_ties
+}
+puts "tie cells moved beside the array's outer edge pins: $edge_ties"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
