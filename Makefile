@@ -407,6 +407,15 @@ signoff-tile: $(TILE_BUILD)/6_final.gds tile-views vectors
 signoff-top: $(TOP_BUILD)/6_final.gds signoff-tile vectors
 	$(SIGNOFF) run signoff/ffe_top.toml -j $(NUM_CORES) --out build/signoff/ffe_top
 
+# The release bars (nothing may be open), each level in a folder of its own
+.PHONY: release-tile release-top
+
+release-tile: $(TILE_BUILD)/6_final.gds tile-views vectors
+	$(SIGNOFF) run signoff/ffe_tile.toml --release -j $(NUM_CORES) --out build/signoff/ffe_tile_release
+
+release-top: $(TOP_BUILD)/6_final.gds release-tile vectors
+	$(SIGNOFF) run signoff/ffe_top.toml --release -j $(NUM_CORES) --out build/signoff/ffe_top_release
+
 layout-checks: $(TILE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 	scripts/layout_checks.sh tile $(TILE_BUILD)/6_final.odb
 	scripts/layout_checks.sh top $(TOP_BUILD)/6_final.odb
