@@ -399,9 +399,11 @@ corners.
 
 The top's misses stand in the pending list of its sign-off configuration
 (``signoff/pending``). Its rows are listed in the following table. The
-figures come from the top on the retimed RTL after its first ECO run,
-whose route was bounded at thirteen passes and ended the ECO stage with
-257 router markers (run record "top on the retimed RTL").
+figures come from the top on the retimed RTL after its first ECO run
+(run record "top on the retimed RTL"), except the routing row, which
+comes from the later route with the array's edge ties at their pins, not
+yet through the ECO stage (run record "top route, markers at the array
+edge").
 
 .. table:: Table 10.1 Open items
 
@@ -417,8 +419,9 @@ whose route was bounded at thirteen passes and ended the ECO stage with
    ``ffe_top:electrical``  330 pins over the 0.32 ns slew at SS (worst 0.874 ns), 182 at
                            TT and 172 at FF, on wires that cross the tile array in its
                            channels
-   ``ffe_top:routing``     the detailed route does not end on its own: 303 markers
-                           after thirteen passes, 257 after the ECO stage
+   ``ffe_top:routing``     the detailed route does not end on its own: 11 markers
+                           after 24 passes (its bound) on the latest route, all on
+                           tile 0's west edge
    ``ffe_top:drc``         not run on this database
    ``ffe_top:lvs``         not reached
    ``ffe_top:record``      no recorded figures, since the sign-off ran in parts

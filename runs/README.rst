@@ -62,6 +62,11 @@ runs with a tree. The DRC column counts the router's markers.
    top retimed, global route     e81a21c  global route  -9.0       \-          +3.7     0         \-      repaired, routed again
    top retimed, route            e81a21c  route         -193.7     \-          -26.5    0         303     flow timer; thirteen passes
    top retimed, ECO stage        e81a21c  sign-off      -152.0     -7,235      -39.9    0         257     parts; FIFO clocks rerouted
+   top spine clear, clock tree   45d82fe  clock tree    -100.3     \-          -0.2     \-        \-      347 delay buffers; ctrl lead
+   top spine clear, global rte   45d82fe  global route  -11.0      \-          +3.2     0         \-      repaired, routed again
+   top spine clear, route        45d82fe  route         \-         \-          \-       0         265     stopped after 13 passes
+   top edge ties, global route   23adee8  global route  -8.0       \-          +3.1     0         \-      repaired, routed again
+   top edge ties, route          23adee8  route         -155.8     \-          -16.4    0         11      flow timer; 24 passes (bound)
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
@@ -70,7 +75,8 @@ Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
 ``top_routed.rst``, ``top_rerouted.rst``, ``top_west_fifos.rst``,
 ``top_feet_route.rst``, ``top_workload_power.rst``,
 ``top_padded_route.rst``, ``top_routability_route.rst``,
-``top_retimed_route.rst``. Layout
+``top_retimed_route.rst``, ``top_corner_route.rst``,
+``tile_release_bars.rst``. Layout
 pictures: ``ffe_tile_placed.png``,
 ``ffe_tile_routed.png``, ``ffe_top_placed.png``, ``ffe_top_routed.png``
 (the rerouted top), ``ffe_top_west_routed.png`` (the revised top's
@@ -79,5 +85,6 @@ the registers at the feet), ``ffe_top_padded_routed.png`` (the padded
 top's route, twelve passes), ``ffe_top_routability_routed.png`` (the
 routability-driven top after its first ECO run) and
 ``ffe_top_retimed_routed.png`` (the retimed RTL after its first ECO
-run). The sign-off figures that ``signoff run --record`` keeps are in
+run) and ``ffe_top_corner_routed.png`` (the route with the ties at their
+pins, before its ECO stage). The sign-off figures that ``signoff run --record`` keeps are in
 ``signoff.csv``.

@@ -161,14 +161,15 @@ puts "dec_valid gate: [llength [lsort -unique $gate_cells]] cells beside the por
 # ----------------------------------------------------------------------------
 
 # Tile 0's 432 sum inputs are tied low, as the cascade starts there. Global
-# placement puts the tie of a hard block's pin at the block's origin, so all
-# 432 stood around tile 0's lower left corner, most of them over 30 um from
-# their pins along its south edge, and their nets converged there: with the
-# clock spine moved away from that corner, it still held 138 of the 265
-# router markers after thirteen passes of the route of build ffe_top_i,
-# among them tie nets. The tie of a pin on the
-# tile array's outer edge goes just outside that edge, level with its pin.
-# Ties of pins that face a channel stay, since the channels have no rows.
+# placement left their ties around tile 0's origin, its lower left corner,
+# 313 of them over 30 um from their pins along its south edge, and their
+# nets converged there: with the clock spine moved away from that corner,
+# it still held 138 of the 265 router markers after thirteen passes of the
+# route of build ffe_top_i, among them tie nets. The tie of a pin on the
+# tile array's outer edge goes just outside that edge, level with its pin
+# (on build ffe_top_j the route then ended its 24 passes with 11 markers,
+# against 303 in thirteen on the retimed RTL's first route). Ties of pins
+# that face a channel stay, since the channels have no rows.
 lassign [array_box] array_x0 array_y0 array_x1 array_y1
 set row_height [expr {round(0.27 * $dbu)}]
 set edge_ties 0

@@ -42,19 +42,24 @@ over the rows under the tile array, and port buffers stand at their pins.
 On it, sign-off's IR check passes (1.30% against 2%). The retimed RTL
 (commits e4e42c3 and b8d6e50) was built from synthesis on the
 routability-driven placement settings of commit 75d8b1b and routed in
-thirteen passes to 303 markers, 228 of them at tile 0's lower left corner,
-where a clock spine stop, nine taps and their delay buffers stand. Its
-first ECO run (flow e81a21c) reads in sign-off -152.0 ps of setup at SS,
-passing at TT and FF, and -39.9 ps of hold at FF, with port skew passing
-and 257 markers (runs/top_retimed_route.rst). The worst setup paths are
-the register file's requests from `ctrl_clk` to the feet; the hold misses
-are FIFO 2's write data, whose clock the ECO stage's reroute made late.
-The flow since then leads `ctrl_clk` by 60 ps, which took the second ECO
-run's repair from -107.4 to -43.3 ps before its route, and keeps the
-clock nets routed. That run's route stopped on a pin without an access
-point; with the wider fallback of commit 3f41734 it routed past that pin
-but was stopped unfinished at the end of the working session, so neither
-fix has a routed result yet.
+thirteen passes to 303 markers (build `ffe_top_h`). Its first ECO run
+(flow e81a21c) reads in sign-off -152.0 ps of setup at SS, passing at TT
+and FF, and -39.9 ps of hold at FF, with port skew passing and 257
+markers (runs/top_retimed_route.rst); these are still the top's sign-off
+figures. The worst setup paths are the register file's requests from
+`ctrl_clk` to the feet; the hold misses are FIFO 2's write data, whose
+clock the ECO stage's reroute made late. Since then the flow leads
+`ctrl_clk` by 60 ps, keeps the clock nets routed in the ECO stage, runs
+the south clock spine clear of the array with the FIFO taps at their
+macros (commit 45d82fe), and puts the ties of tile 0's 432 sum inputs
+under their pins instead of at its corner (commit 23adee8). On the same
+synthesis (build `ffe_top_j`) the detailed route ended at its bound of 24
+passes with 11 markers, all on tile 0's west edge where C3's row data
+turn up from its foot (runs/top_corner_route.rst), and its extraction
+reads -155.8 ps of setup at SS and -16.4 ps of hold at FF in the flow
+timer, against -193.7 and -26.5 ps on run h's route. The ECO stage has not
+run on that route yet. The tile passes signoff's release bars (`make
+release-tile`, runs/tile_release_bars.rst).
 
 The targets against the measured results are given below. Each figure names
 the run and the commit that made it.
@@ -76,8 +81,8 @@ the run and the commit that made it.
 | Top hold slack | met | -39.9 ps at FF on 128 endpoints (FIFO 2's write data: the ECO stage's reroute of the FIFO taps' clock nets made their clock 43 ps later at FF than balanced) | same run |
 | Top slew (electrical) | 320 ps | 330 pins over at SS (worst 873.9 ps), 182 at TT, 172 at FF, on channel wires from the tiles' edge pins; capacitance passes | same run |
 | Top clock-pin slew | 60 ps at TT | 66.5 ps on 4 of 3,438 pins (`u_core_regs/tap_snapshot[204]`); port skew passes at every corner (34.7 ps at FF against 44.5) | same run |
-| Top router markers | 0 | 303 after thirteen passes (bound), 228 of them in 5 by 7 um at tile 0's lower left corner, where a clock spine stop, nine taps and their delay buffers stand; 257 after the first ECO run's nine passes | runs/top_retimed_route.rst (flow e81a21c, build `ffe_top_h`) |
-| Top global route | no overflow | no overflow, -9.0 ps at SS and +3.7 ps at FF after repair (retimed RTL); -11.0 ps and +3.2 ps on the earlier RTL | runs/top_retimed_route.rst (flow e81a21c, build `ffe_top_h`); runs/top_routability_route.rst (commit 75d8b1b) |
+| Top router markers | 0 | 11 after 24 passes (the stage's bound), all on tile 0's west edge; the earlier route of run h had 303 after thirteen passes, 228 of them at tile 0's lower left corner, and 257 after its first ECO run | runs/top_corner_route.rst (commit 23adee8, build `ffe_top_j`); runs/top_retimed_route.rst (flow e81a21c, build `ffe_top_h`) |
+| Top global route | no overflow | no overflow, -8.0 ps at SS and +3.1 ps at FF after repair; -9.0 ps and +3.7 ps on run h | runs/top_corner_route.rst (commit 23adee8, build `ffe_top_j`); runs/top_retimed_route.rst (flow e81a21c, build `ffe_top_h`) |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
 | Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: retimed RTL after its first ECO run, flow e81a21c, build `ffe_top_h`; tile: run 3, commit 1e5501c) |
@@ -94,19 +99,18 @@ scripts below confirm them.
 
 Open, in the order they come next:
 
-- The ECO stage on the retimed RTL's route with the `ctrl_clk` lead, the
-  kept clock nets and the wider fallback after a pin without an access
-  point (commits 29d642f, 6ac8e28 and 3f41734) has not completed. Its
-  first attempt stopped on `u_search/dwell[48]`'s SI (DRT-1231) twice;
-  the second routed past it and was stopped in its second pass at the
-  end of the working session (about 75 minutes a run on 12 threads).
-- The top's detailed route does not end on its own. On the retimed RTL
-  228 of its 303 markers lie in 5 by 7 um at tile 0's lower left corner,
-  where the clock stage put the second west spine stop, the taps it
-  drives (six of them for FIFOs 2 and 3, whose macros stand 80 um away)
-  and their delay buffers, 49 clock cells in 12 by 12 um, beside tile 0's
-  corner pins and the west FIFOs' row data turning east. The taps and
-  the stop should stand clear of the corner (runs/top_retimed_route.rst).
+- The ECO stage on the route of build `ffe_top_j` (commit 23adee8), with
+  the `ctrl_clk` lead, the kept clock nets and the fallback after a pin
+  without an access point (commits 29d642f, 6ac8e28 and 3f41734), then
+  the final database, GDS and sign-off's parts. None of these has run on
+  a route with the lead: the one attempt on run h's route was stopped
+  unfinished to give the machine to the new builds (about 75 minutes a
+  run on 12 threads).
+- The top's detailed route does not end on its own: build `ffe_top_j`
+  stopped at its bound of 24 passes with 11 markers, all on tile 0's
+  west edge, where C3's 144 row-data and 24 error-sign wires leave foot 3
+  at the corner and run up the 6.4 um between FIFO 3's stack and the
+  array (runs/top_corner_route.rst).
 - Setup at SS: the register file's requests from `ctrl_clk` to the feet
   and the core's offsets (-152.0 ps, 190 endpoints). The lead of
   `ctrl_clk` is the first fix; the request decode could act in the
@@ -136,9 +140,10 @@ Open, in the order they come next:
   The interface document (section 3) tells software to write taps with
   that cluster's search off or with `SEARCH_DWELL` of 5 or more; the
   register does not enforce it.
-- Release 1.0: the views build (`make views`), but the release run (`make
-  signoff` from an empty build folder, `signoff run --release`) has not
-  been made. From an empty folder it takes longer than one working
+- Release 1.0: the views build (`make views`) and the tile passes the
+  release bars (`make release-tile`, runs/tile_release_bars.rst), but the
+  release run (`make signoff` from an empty build folder, `make
+  release-top`) has not been made. From an empty folder it takes longer than one working
   session on this machine (tile 43 minutes, the top's detailed route 102
   minutes and its ECO stage 73 minutes on 14 threads, DRC about two
   hours).
