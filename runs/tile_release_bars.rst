@@ -3,9 +3,9 @@
 .. The tile against the release bars
 .. ============================================================================
 
-=====================================
+======================================
 Run: the tile against the release bars
-=====================================
+======================================
 
 ``signoff run signoff/ffe_tile.toml --release`` (signoff 1.6d) was run on
 the tile's final database of tile run 3 (commit 1e5501c; the tile's RTL
