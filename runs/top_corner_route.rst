@@ -152,8 +152,30 @@ On the route's extraction the flow timer reads -155.8 ps of setup at SS
 (``u_foot_2/cfg_step``, then ``u_foot_0/cfg_tap_data[14]`` at -96.3 ps and
 ``u_foot_1/cfg_step`` at -86.6 ps) and -16.4 ps of hold at FF
 (``sample_data[101]``), against -193.7 ps and -26.5 ps on run h's route.
-The ECO stage, which repairs these and routes its changes, has not run on
-this route: the session ended first.
+
+ECO stage on ffe_top_j
+----------------------
+
+The ECO stage (flow of commit c52cd71, 14 threads) was started on this
+route late in the working session. Its steps before its own route read:
+
+- Clock balance at both corners: group means 375.3 to 478.2 ps at SS and
+  238.1 to 331.0 ps at FF before, 366.2 to 446.0 ps and 247.0 to 331.0
+  ps after two rounds (37 delay buffers added, 31 removed), nine clock
+  leaves split.
+- ``ctrl_clk`` led ``clk`` by 41.9 ps at SS; one delay buffer came out of
+  its root chain, against 60 ps.
+- -138.1 ps of setup at SS and -28.9 ps of hold at FF after the clock
+  edits; then 121 slew buffers, setup repair and 557 hold buffers, and
+  -62.6 ps at SS and +10.0 ps at FF before its route (run h's first ECO
+  run: -107.4 and +10.0 ps).
+- 1,828 changed nets and 2,652 beside changed cells to route again, with
+  698 clock nets kept routed.
+
+Its route went from 18,297 markers after pass 0 to 2,519 after pass 1
+(run h's first ECO run: 21,911 and 2,736) and was then stopped at the end
+of the working session, at 39 minutes into the stage. No ECO database,
+final database, GDS or sign-off figure exists for this route.
 
 The two sum turns
 -----------------
@@ -189,8 +211,9 @@ only, so it was not routed and is not in the flow.
 What was not checked
 --------------------
 
-- No ECO stage, final database, GDS or sign-off check ran on ffe_top_i
-  or ffe_top_j. The sign-off figures in the README are still those of run
+- No ECO stage ran on ffe_top_i, and ffe_top_j's was stopped in its
+  route's second pass; no final database, GDS or sign-off check exists
+  for either. The sign-off figures in the README are still those of run
   h after its first ECO run.
 - ffe_top_i's route was stopped after 13 passes; its figures are those of
   its per-pass reports.

@@ -58,7 +58,7 @@ passes with 11 markers, all on tile 0's west edge where C3's row data
 turn up from its foot (runs/top_corner_route.rst), and its extraction
 reads -155.8 ps of setup at SS and -16.4 ps of hold at FF in the flow
 timer, against -193.7 and -26.5 ps on run h's route. The ECO stage has not
-run on that route yet. The tile passes signoff's release bars (`make
+completed on that route yet. The tile passes signoff's release bars (`make
 release-tile`, runs/tile_release_bars.rst).
 
 The targets against the measured results are given below. Each figure names
@@ -102,10 +102,13 @@ Open, in the order they come next:
 - The ECO stage on the route of build `ffe_top_j` (commit 23adee8), with
   the `ctrl_clk` lead, the kept clock nets and the fallback after a pin
   without an access point (commits 29d642f, 6ac8e28 and 3f41734), then
-  the final database, GDS and sign-off's parts. None of these has run on
-  a route with the lead: the one attempt on run h's route was stopped
-  unfinished to give the machine to the new builds (about 75 minutes a
-  run on 12 threads).
+  the final database, GDS and sign-off's parts. None of these has
+  finished on a route with the lead. On `ffe_top_j` the stage repaired to
+  -62.6 ps of setup at SS and +10.0 ps of hold at FF before its route
+  (run h's first ECO run: -107.4 and +10.0 ps), and its route was stopped
+  after two passes (2,519 markers) at the end of the working session
+  (runs/top_corner_route.rst); the stage takes about 75 minutes on 12 to
+  14 threads.
 - The top's detailed route does not end on its own: build `ffe_top_j`
   stopped at its bound of 24 passes with 11 markers, all on tile 0's
   west edge, where C3's 144 row-data and 24 error-sign wires leave foot 3
