@@ -125,18 +125,12 @@ foreach inst [$block getInsts] {
 # such loads, and legalization carried some up to 115.5 um).
 set ties 0
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set loads {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} { lappend loads [$load getInst] }
-        }
-    }
+    set loads [tie_loads $inst]
     if {[llength $loads] != 1} continue
-    if {[[[lindex $loads 0] getMaster] isBlock]} continue
+    set load [[lindex $loads 0] getInst]
+    if {[[$load getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
-    lassign [[lindex $loads 0] getLocation] load_x load_y
+    lassign [$load getLocation] load_x load_y
     if {abs($x - $load_x) + abs($y - $load_y) < 10 * [[ord::get_db_tech] getDbUnitsPerMicron]} continue
     $inst setLocation $load_x $load_y
     dict unset masters [$inst getName]

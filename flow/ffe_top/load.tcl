@@ -211,6 +211,19 @@ proc top_outline {} {
         array_x $array_x  array_y $array_y  array_w $array_w  array_h $array_h]
 }
 
+# The input pins that a tie cell drives, or {} for any other cell
+proc tie_loads {inst} {
+    if {![string match TIE* [[$inst getMaster] getName]]} { return {} }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+    }
+    return $loads
+}
+
 # The tile array as placed, widened by the keep-out, in database units
 proc array_box {} {
     set block   [ord::get_db_block]

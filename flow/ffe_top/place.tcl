@@ -174,14 +174,7 @@ lassign [array_box] array_x0 array_y0 array_x1 array_y1
 set row_height [expr {round(0.27 * $dbu)}]
 set edge_ties 0
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set loads {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} { lappend loads $load }
-        }
-    }
+    set loads [tie_loads $inst]
     if {[llength $loads] != 1} continue
     set load [lindex $loads 0]
     if {[[[$load getInst] getMaster] getName] ne "ffe_tile"} continue
