@@ -292,6 +292,216 @@ The findings are listed in the following table.
                    latencies keep their cycle counts.
    ====  ========  ========================================  ===========================================  ============================================
 
+4.1 Revision of C3's foot and lane
+----------------------------------
+
+The second revision of the floorplan moves C3's foot from the south band
+under its column to the space west of the array under FIFO3's stack, and
+every FIFO stack 6 um west (specification sections 6.7 and 9.4,
+``flow/ffe_top/macros.tcl``). The revised text and script were read by a
+reviewer who had no part in them, against the customer's requirements, the
+RTL, the other flow scripts, run record "top corner route",
+``signoff/pending`` and table 4.1, with the geometry worked out by hand. No
+layout stage, bench or sign-off check was run for the review, so every
+length and delay in it is an estimate at the rates of table 4.1. The text
+findings were fixed with the revision, and the floorplan check was extended.
+The findings are listed in the following table.
+
+.. table:: Table 4.2 Review of the revision of C3's foot and lane
+
+   ====  ========  ========================================  ===========================================  ============================================
+   Id    Severity  Failing case                              Fix                                          Covered by
+   ====  ========  ========================================  ===========================================  ============================================
+   F14   low       The core-side register file stands at x   Compare the endpoints in ``u_foot_3`` on     open: ``scripts/flat_timing.sh`` at SS on
+                   320 to 380 um in the north band (run      the placed revision with those of build      the paths that end in ``u_foot_3``; sign-off
+                   record "top corner route"). The nearest   ``ffe_top_j`` before the revision is taken,  ``slack``; ``ffe_top:slack`` in
+                   point of C3's new region is 335 to 395    and give the request path's length in        ``signoff/pending``
+                   um from it, against 229 to 289 um for     section 9.4. If foot 3 becomes the worst,
+                   the old region's corner at the channel    the remedy that the README names (the
+                   between C3 and C2. The inputs of foot 3   request decode acting in the request's
+                   (``step_hold[3]``, ``mute[3]``, the tap   second core cycle, with the multicycle
+                   strobes and the configuration bits)       proven) serves all four feet.
+                   therefore need at least 106 um (about 77
+                   ps) more wire than the old region
+                   allowed. These are the paths of the open
+                   setup miss (-152.0 ps at SS,
+                   ``ctrl_clk`` requests to the feet's
+                   ``cfg_step``). Cells of foot 3 at tile
+                   0's corner were about as far, but no
+                   figure exists for its endpoints on
+                   either floorplan.
+   F15   low       The revision rests on no layout run. Its  Route the revision and record it before      open: detailed route of
+                   cause is taken from the route of          section 9.4 states the cure. Keep            ``flow/ffe_top/route_detail.tcl`` with
+                   ``ffe_top_j`` (11 markers after 24        ``ffe_top:routing`` in ``signoff/pending``   ``scripts/marker_map.py``; sign-off
+                   passes), but no placement, global route   until a route ends on its own.               ``routing``, ``drc`` and ``lvs``
+                   or detailed route of the revised
+                   floorplan exists. Three of those 11
+                   markers are M6 spacing against tile 0's
+                   own shapes at y 41.7 and 73.7 um, above
+                   the corner, and a wider corridor does
+                   not clearly remove them.
+   F16   low       Nothing holds the new geometry. The       Add two rules to the floorplan check:        top floorplan check in CI,
+                   regions are removed after global          FIFO3's east edge at least 12 um west of     ``flow/ffe_top/check_floorplan.tcl``,
+                   placement (``flow/ffe_top/place.tcl``),   the keep-out, and every ``u_foot_3`` cell    extended with both rules, which fail on
+                   and ``flow/ffe_top/check_floorplan.tcl``  west of the keep-out and below the lowest    build ffe_top_j's placement
+                   checks neither the stacks' clearance      macro.
+                   from the keep-out nor where the cells of
+                   foot 3 end up, so nothing fails if
+                   repair or legalization leaves them
+                   elsewhere.
+   F17   low       Section 9.4 and the new comments in       Give the count as the 209 nets of the foot   text changed with the revision
+                   ``flow/ffe_top/macros.tcl`` count 144     and about 110 others. The track supply
+                   row-data and 24 error-sign wires in the   still holds (F23).
+                   corridor. Foot 3 drives 209 nets to C3's
+                   tiles, since ``row_valid``,
+                   ``err_valid``, 38 configuration bits and
+                   the tile reset go the same way. The 28
+                   offset bits, the 64 ``tap_data`` bits
+                   and the scan nets of C3's tiles use the
+                   corridor too, about 320 nets in all.
+   F18   low       Section 6.7 refers the placement of C3's  Refer to section 9.4.                        text changed with the revision
+                   foot to section 10, which is the power
+                   section. The floorplan is in section
+                   9.4.
+   F19   low       Section 9.4 says that FIFO3's stack       Say that all three stacks move 5.6 to 6.0    text changed with the revision
+                   stands 12 um clear, but ``east_clear``    um, give the space beside C3 a name of its
+                   moves every stack west, FIFO1 from x      own, say that the eastbound rows pass over
+                   55.73 to 49.68 um, FIFO2 from 123.98 to   the cells of foot 3, and let section 11 say
+                   117.94 um and FIFO3 from 191.81 to        "reach the feet" without the route.
+                   186.19 um. The text gives FIFO1's 47.5
+                   um channel without that reason. It uses
+                   "corridor" both for the space under the
+                   stacks and for the space beside C3, and
+                   it still says that the rows bound for
+                   the feet pass under the stacks, while
+                   they now also pass over foot 3. Section
+                   11 says that the requests reach the feet
+                   across the array, which is no longer the
+                   case for C3.
+   F20   low       Two statements in the new comments of     Add the placement figure, with the query     run record "top lane route"
+                   ``flow/ffe_top/macros.tcl`` are in no     that read it, to that run record, or drop
+                   run record. One says that the route of    both statements from the comments.
+                   ``ffe_top_j`` spilled C3's wires over
+                   the stack, and the other that 419 of the
+                   674 cells of foot 3 stood within 20 um
+                   of tile 0's corner. Run record "top
+                   corner route" gives only the eight
+                   shorts and the three M6 spacing markers.
+   F21   low       Other documents still describe the        Keep the earlier rows as they were           text changed with the revision
+                   previous placement. Section 4 of the      reviewed, and add this table with the new
+                   design review gives the stacks at x       positions: stacks at x 49.68, 117.94 and
+                   55.73, 123.98 and 191.81 um, F7 the       186.19 um, 12.04 um from FIFO3 to the
+                   channels as 53.6, 57.7 and 57.3 um, F10   keep-out and 14.2 um to the tile edge, foot
+                   about 110 um from FIFO3 to C3, F12 C3's   3 at x 186.19 to 206.59 um. Correct the
+                   pins 8.5 um from the stack, and R12 puts  clock comment.
+                   every cluster's launch and repeater
+                   registers in the south band. The comment
+                   on ``south_spine_clear_um`` in
+                   ``flow/ffe_top/clock_tree.tcl`` has
+                   every foot at a channel mouth.
+   F22   none      Tile port budget from foot 3. From the    None needed.                                 ``scripts/flat_timing.sh`` at SS and FF;
+                   new region (x 186.19 to 206.59 um, y                                                   sign-off ``slack``
+                   2.16 to 41.04 um) to tile 3's highest
+                   west-edge pin (x 208.75, y about 259 um)
+                   is 220 um from its nearest corner, 250
+                   um from its centre and 279 um from its
+                   farthest corner, against 222 to 365 um
+                   from the old region. At 279 um the first
+                   budget row gives 65 + 140 + 25 + 10 =
+                   240 ps of its 300 ps, and the corridor
+                   has rows for repeaters.
+   F23   none      Corridor tracks. Between FIFO3's east     None needed while ``GRT_CROSSING`` stays     global route congestion report of
+                   edge (194.55 um) and the keep-out         off. With it on, these nets keep to M5 to    ``flow/ffe_top/route_global.tcl``, no
+                   (206.59 um), 12.04 um hold 334 M3, 251    M7, which give about 250 tracks for those    overflow beside C3
+                   M5 and 188 M7 tracks, about 500 at the    260 wires.
+                   global router's 75% after the M5 and M7
+                   stripes of the grid. At most about 260
+                   of the nets of F17 pass any one height
+                   beside the stack, about 52% of those
+                   tracks. The old 6.42 um held about 265.
+   F24   none      Eastbound rows past foot 3. The live row  None needed.                                 global route congestion report of
+                   and the read rows of FIFO1 and FIFO2                                                   ``flow/ffe_top/route_global.tcl``; detailed
+                   (435 wires) cross the new region, which                                                route with no marker at tile 0's corner
+                   fills the corridor's height. Its 38.88
+                   um give about 2,100 horizontal tracks on
+                   M2, M4 and M6 at the global router's
+                   capacity, and the 111 um2 of the foot
+                   take 14% of its 793 um2 (16.5% with
+                   padding). The foot's wires reach tile
+                   0's lowest pins (y 40.1 um) from the
+                   west, above the rows, which enter the
+                   south band below y 36.72 um, so no wire
+                   turns the corner.
+   F25   none      FIFO3's read register to C3's launch      None needed.                                 ``scripts/flat_timing.sh`` at SS and FF;
+                   register. The region touches FIFO3's                                                   sign-off ``slack``
+                   channel at x 186.19 um, under the stack.
+                   From a read register beside the middle
+                   macro's pins (about x 180, y 100 um) the
+                   region is 65 um away, against 87 um to
+                   the old one, about 113 ps with clock to
+                   output.
+   F26   none      Error signs and core reset to foot 3.     None needed.                                 ``scripts/flat_timing.sh`` at SS;
+                   Both come from the east region (x 653.7                                                ``scripts/update_latency.sh``; bench
+                   um and east). The region's nearest point                                               ``core_reset`` and ``mid_traffic``
+                   is 447 um from it, about 410 ps with
+                   clock to output and the 5% derate, and
+                   891 um (about 750 ps) if the
+                   synchronizer stood beside
+                   ``dec_valid``'s pin at y 281 um. Both
+                   are within 3 um of the lengths to tile
+                   0's corner. The repeater keeps its
+                   cycle, so the decision-to-update latency
+                   stays 5 of 9 cycles.
+   F27   none      Clock insertion. The south spine's stop   None needed.                                 ``scripts/clock_tree.sh`` on the routed top
+                   at x 209.1 um (y 18.7 um) stands just
+                   east of the region, and every point of
+                   the region is within 46 um of it. The
+                   FIFO taps move 5.6 to 6.0 um with their
+                   macros. The last measured route gave
+                   546.7 ps of latest insertion against 595
+                   and a top share up to 359.1 ps against
+                   350 at tiles 7 and 8.
+   F28   none      Scan. Chain 16 is stitched nearest        None needed.                                 top floorplan check in CI (chains);
+                   neighbour first after placement, so the                                                ``scripts/scan_shift.sh``
+                   210 flip-flops of foot 3 join the
+                   registers of FIFO3's channel beside
+                   them. ``scan_en`` reaches the region
+                   about 250 um from its pin in the middle
+                   of the south edge, as it reached tile
+                   0's corner, within the 3,000 ps of shift
+                   mode.
+   F29   none      Reset synchronizers and reset copies.     None needed.                                 bench ``core_reset`` and ``mid_traffic``;
+                   ``u_core_reset_sync`` stays in the east                                                ``scripts/reset_check.sh``; sign-off
+                   region and ``u_ctrl_reset_sync`` in the                                                ``crossings``
+                   north band, beside the handshake outputs
+                   that they gate. Foot 3 loads its own
+                   reset register from its tile reset
+                   register in the same region, so each
+                   copy still stands beside the registers
+                   that it resets (section 7.2), and no
+                   reset cycle changes.
+   F30   none      FIFO1's channel. With every stack 6 um    None needed.                                 global route congestion report of
+                   further west, FIFO1's channel is 47.52                                                 ``flow/ffe_top/route_global.tcl``;
+                   um wide (53.57 before) and FIFO2's and                                                 ``scripts/flat_timing.sh`` on the paths that
+                   FIFO3's 57.74 um. The top's own movable                                                end at ``raddr_in``
+                   cells total 3,710.8 um2
+                   (``flow/ffe_top/place.tcl``), so the
+                   13,420 um2 hold FIFO1's logic and the
+                   sample register easily. The cascade
+                   keeps its lengths within 0.5 um, the
+                   read row to C1's foot gains 6 um and the
+                   ``raddr_in`` paths of the open F2 gain
+                   5.6 to 6.0 um, about 4 ps each.
+   F31   none      The other statements about the feet       None needed.                                 text only
+                   still hold. Sections 6.3 and 6.8 name a
+                   repeater at each column foot, section
+                   7.2 places each reset copy in its unit,
+                   the first row of the tile port budgets
+                   holds for C3 (F22), and the south band's
+                   748 wires between C2 and C1 never held
+                   FIFO3's row.
+   ====  ========  ========================================  ===========================================  ============================================
+
 5. Surviving reset mutants
 ==========================
 

@@ -477,9 +477,10 @@ directly by the tile's offset register, and ``cfg_tap_write``,
 registers of the column. ``cfg_tap_select`` and ``cfg_tap_data`` load only
 when a tap write to that cluster is performed, and hold otherwise. Every
 column configuration register resets to zero. The column's configuration
-registers belong to its foot in the RTL and are placed at the foot, in the
-south band under the column, with the foot's other registers and its reset
-(section 9.4).
+registers belong to its foot in the RTL and are placed at the foot, with
+the foot's other registers and its reset (section 9.4): in the south band
+under the column for C2, C1 and C0, and west of the array at the south end
+of the space beside C3 for C3 (section 9.4).
 
 A software write to a core-side register reaches the core as a request held
 for one control cycle. The core acts in the core cycle n in which the request
@@ -699,11 +700,14 @@ macros), four cluster columns C3, C2, C1 and C0, and the east region
 (slicer, error logic and the ``dec_data`` register). Each column is four
 tiles stacked with plain channels of at most 12 um between them, and the
 same channels separate the columns. Tiles of the downward columns (C2, C0)
-are mirrored about the x axis. The south band under the columns holds each
-cluster's launch registers and error repeater at the foot of its column.
+are mirrored about the x axis. The south band under the columns holds the
+launch registers and error repeater of C2, C1 and C0 at the foot of each
+column. C3's foot stands west of the array, under FIFO3's stack at the
+south end of the space between that stack and the array, which leads up
+to C3's row and error-sign pins on the array's west edge.
 The north band holds the AXI4-Lite register file, the core-side registers,
 the search controller and the control reset synchronizer. Each column's
-configuration registers stand at its foot in the south band. The slicer's
+configuration registers stand at its foot. The slicer's
 and the search controller's cells carry one site of padding on each side
 during placement, which holds their cell area under the densities that the
 router cleared on the earlier floorplans. The east region also
@@ -721,8 +725,8 @@ exactly 3:1, and the tiles take 34.1% of it (run record "top placed
 timing"). The west and east regions are each 206.6 um wide.
 
 The south band carries every row that travels east from the west region
-(the live row to C0's foot and the read rows of FIFO1, FIFO2 and FIFO3 to
-the feet of C1, C2 and C3, 145 bits each), the error signs and resets of
+(the live row to C0's foot and the read rows of FIFO1 and FIFO2 to the
+feet of C1 and C2, 145 bits each), the error signs and resets of
 the feet, and the 432 running-sum bits from C2 to C1. Between C2 and C1
 that is 748 wires. The band's 34.56 um of routing height offers 672 tracks
 on M2 and 648 on M4 at the global router's capacity (75% and 90% of the
@@ -738,12 +742,24 @@ written from the sample register, which is placed between the sample pins
 on the west edge and FIFO1's channel. The read register of FIFO1 and of
 FIFO2 feeds the next stack to its east and its own column foot, and FIFO3's
 feeds C3, the nearest column, so the cascade never runs back westward. Every macro faces west
-(R0) into a channel of its own FIFO's logic 53.6 to 57.7 um wide, which
+(R0) into a channel of its own FIFO's logic 47.5 to 57.7 um wide, which
 leaves room for the read register, the address logic and the hold buffers
 of the 145 data and 36 address inputs of each FIFO. The stacks stand 43.2 um
 above the die edge, over a corridor deeper than the south band, so that the
 rows bound for the column feet can pass under them. The macros of a stack stand 43.2 um
-apart (15.2 um of gap) for the wires between channels. An earlier
+apart (15.2 um of gap) for the wires between channels. Each stack's pin
+edge stands a third of the west region's width apart, and FIFO3's east edge
+12 um clear of the array's 2.16 um keep-out, so FIFO1's channel is the
+narrowest. The lane between FIFO3's stack and the array (12.04 um to the
+keep-out, about 500 vertical tracks at the global router's capacity) takes
+the 209 nets from C3's foot to the west-edge pins of tiles 0 to 3 and about
+110 others (offsets, ``tap_data`` and scan of C3). C3's foot stands under
+FIFO3's stack at the lane's south end, and the rows bound for the other feet
+pass over its cells. With C3's foot under its column and 6 um of lane,
+its wires turned tile 0's lower left corner inside the keep-out, across the
+rows running east along the array's edge, and the detailed route ended at
+its bound of 24 passes with 11 markers there (run record "top corner
+route"). An earlier
 floorplan put each echo column's three macros in the south band under the
 column. There the band's through traffic and the macros' pins met on M6,
 the only horizontal layer over the macros, and the detailed route kept 331
@@ -798,7 +814,7 @@ of the placed tile use. The top's own flip-flops and
 SRAMs are balanced to the tiles' flip-flops, within 100 ps of skew over the
 whole core. The ``ctrl_clk`` tree leads the ``clk`` tree by 60 ps at SS
 (mean against mean). The register file's requests are launched on
-``ctrl_clk`` and reach the feet across the array in one core cycle, while
+``ctrl_clk`` and reach the feet in one core cycle, while
 the paths from ``clk`` to ``ctrl_clk`` had 80 ps or more to spare on the
 route of the retimed RTL, where the requests missed by up to 193.7 ps with
 the trees balanced.

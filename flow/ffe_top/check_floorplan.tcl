@@ -269,6 +269,37 @@ if {[llength $tiles] != 16 || [llength $chain] != 16} {
             fail "FIFO $cluster does not have three macros"
         }
     }
+
+    # FIFO3's stack 12 um clear of the array's keep-out
+    set keepout [expr {round(2.16 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set lane    [expr {round(12.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set lowest_macro ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+        set box [$inst getBBox]
+        if {$lowest_macro eq "" || [$box yMin] < $lowest_macro} { set lowest_macro [$box yMin] }
+        if {[string match u_fifo_3/* [$inst getName]] && [$box xMax] > $array_left - $keepout - $lane} {
+            fail "FIFO macro [$inst getName] ends [format %.2f [um [expr {$array_left - $keepout - [$box xMax]}]]] um from the keep-out, under 12"
+        }
+    }
+
+    # Foot registers: C3's west of the array under FIFO3's stack, the others
+    # in the south band
+    set foot_registers 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_foot_([0-3])/} [$inst getName] -> foot]} continue
+        if {![[$inst getMaster] isSequential] || ![$inst isPlaced]} continue
+        incr foot_registers
+        set box [$inst getBBox]
+        if {$foot == 3} {
+            if {[$box xMax] > $array_left || ($lowest_macro ne "" && [$box yMax] > $lowest_macro)} {
+                fail "register [$inst getName] at [format {%.1f %.1f} [um [$box xMin]] [um [$box yMin]]] is not under FIFO3's stack west of the array"
+            }
+        } elseif {[$box yMax] > $south_band - $keepout} {
+            fail "register [$inst getName] at [format {%.1f %.1f} [um [$box xMin]] [um [$box yMin]]] is not in the south band"
+        }
+    }
+    puts "foot registers placed: $foot_registers"
 }
 
 # ----------------------------------------------------------------------------

@@ -34,8 +34,8 @@ set tile_buffer   BUFx24_ASAP7_75t_SL
 set fifo_buffer   BUFx8_ASAP7_75t_SL
 set delay_buffer  BUFx2_ASAP7_75t_L
 # The south spine runs this far below the tile array, in the band's empty
-# lower half: the column feet fill its upper 12 um at the channel mouths,
-# where the bottom tiles' corner pins also are. On the retimed RTL's route,
+# lower half: the feet of C2, C1 and C0 fill its upper 12 um at the channel
+# mouths, where the bottom tiles' corner pins also are. On the retimed RTL's route,
 # with the spine one row below the array, 267 of the 303 router markers
 # stood within 8 um of the stops at tile 0's and tile 8's lower left
 # corners (runs/top_retimed_route.rst).

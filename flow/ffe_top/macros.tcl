@@ -137,12 +137,18 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # apart, for the wires between channels. Positions are on a 0.432 um grid in
 # x (sites and M5 tracks) and a 2.16 um grid in y (rows and the 0.096 um
 # pitch of the pins on M4 tracks).
+#
+# FIFO3's stack stands 12 um clear of the array's keep-out, which moves
+# every stack 6 um west. The lane between them carries the 209 nets from
+# C3's foot to the west-edge pins of tiles 0 to 3 and about 110 others. With
+# 6 um (6.4 um to the keep-out) the route of build ffe_top_j ended with
+# three M6 spacing markers where the lane's last tracks met tile 0's edge.
 set fifo_order  {2 1 0}
 set region_w    [expr {double([lindex [array_box] 0]) / $dbu - [dict get $outline core_margin]}]
 set fifo_pitch  [expr {$region_w / 3}]
 set corridor    43.20
 set macro_step  43.20
-set east_clear  6.00
+set east_clear  12.00
 set fifo_boxes  [dict create]
 set macro_count 0
 set stack 0
@@ -206,7 +212,7 @@ foreach row [$block getRows] {
 
 # Global placement holds each unit to its place in the floorplan: the
 # register file and the search controller to the north band, the slicer to
-# the east region, each cluster's foot registers to the south band under its
+# the east region, the feet of C2, C1 and C0 to the south band under their
 # column, and each FIFO's logic to the channel in front of its stack's pins.
 set core_base    [dict get $outline core_margin]
 set core_top     [expr {$core_base + [dict get $outline core_h]}]
@@ -233,6 +239,15 @@ set places [dict create \
 dict for {fifo box} $fifo_boxes {
     dict set places F$fifo [list [dict get $box west] $core_base [dict get $box pins] $core_top]
 }
+
+# C3's foot stands at the south end of that lane, west of the array and
+# under FIFO3's stack, where its wires go straight up the lane. Under
+# its column, as the other feet stand, global placement pulled it to tile 0's
+# corner (419 of its 674 cells within 20 um), and its wires turned the
+# corner inside the keep-out, across the rows that run east to the other
+# feet along the array's edge: the route of build ffe_top_j ended at its
+# bound with 8 shorts within 0.6 um of that corner.
+dict set places C3 [list [dict get $fifo_boxes 3 pins] $core_base $array_left [expr {$corridor - 2.16}]]
 
 # Each asynchronous reset synchronizer sits beside the handshake outputs
 # that it gates.
