@@ -472,15 +472,27 @@ The control-side registers (section 8 of the interface document) are read by
 the core as synchronous paths. Each tile's ``cfg_enable``, ``cfg_adapt`` and
 ``cfg_mu`` pins are driven by a configuration register of its column, which
 loads the control register at every core edge. ``cfg_offset`` is driven
-directly by the tile's offset register, and ``cfg_tap_write``,
-``cfg_tap_clear``, ``cfg_tap_select``, ``cfg_tap_data`` and ``cfg_step`` by
-registers of the column. ``cfg_tap_select`` and ``cfg_tap_data`` load only
-when a tap write to that cluster is performed, and hold otherwise. Every
-column configuration register resets to zero. The column's configuration
+directly by the tile's offset register, ``cfg_tap_write``,
+``cfg_tap_clear``, ``cfg_tap_select`` and ``cfg_tap_data`` by registers of
+the column, and ``cfg_step`` by the cluster's step register in the core-side
+register file. ``cfg_tap_select`` and ``cfg_tap_data`` load only when a tap
+write to that cluster is performed, and hold otherwise. Every column
+configuration register resets to zero. The column's configuration
 registers belong to its foot in the RTL and are placed at the foot, with
 the foot's other registers and its reset (section 9.4): in the south band
 under the column for C2, C1 and C0, and west of the array at the south end
-of the space beside C3 for C3 (section 9.4).
+of the space beside C3 for C3. The step register of C0 is a constant zero.
+
+The step register stands in the north band beside the logic that decides a
+step, because the decision and the wire across the array did not fit in one
+core cycle together: with the register at the foot, the route of build
+``ffe_top_j`` missed setup at SS by up to 114.1 ps from ``pair_count``
+through the search's step decision to ``u_foot_2/cfg_step``. Its reset
+register is loaded two core edges after the core synchronizer, as the
+foot's is, so every tile sees ``cfg_step`` in the same cycle as before. For
+the same path the pending pairing and each cluster's mute are held in
+registers of their own, equal to ``pair_count != 0`` and ``mute_count !=
+0`` at every edge, instead of being decoded from the counters.
 
 A software write to a core-side register reaches the core as a request held
 for one control cycle. The core acts in the core cycle n in which the request

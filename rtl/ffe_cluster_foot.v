@@ -20,7 +20,6 @@ module ffe_cluster_foot (
     input  wire [3:0]   tap_clear,
     input  wire [1:0]   tap_select,
     input  wire [15:0]  tap_value,
-    input  wire         step_hold,
 
     output reg          tile_rst_n,
     output reg  [143:0] launch_data,
@@ -33,8 +32,7 @@ module ffe_cluster_foot (
     output reg  [3:0]   cfg_tap_write,
     output reg  [3:0]   cfg_tap_clear,
     output reg  [1:0]   cfg_tap_select,
-    output reg  [15:0]  cfg_tap_data,
-    output reg          cfg_step
+    output reg  [15:0]  cfg_tap_data
 );
 
     wire launch_keep = row_valid & ~mute;
@@ -82,14 +80,12 @@ module ffe_cluster_foot (
             cfg_mu        <= 3'd0;
             cfg_tap_write <= 4'd0;
             cfg_tap_clear <= 4'd0;
-            cfg_step      <= 1'b0;
         end else begin
             cfg_enable    <= tile_enable;
             cfg_adapt     <= adapt_enable;
             cfg_mu        <= mu;
             cfg_tap_write <= tap_write;
             cfg_tap_clear <= tap_clear;
-            cfg_step      <= step_hold;
         end
     end
 

@@ -26,7 +26,7 @@ module ffe_core_regs (
     pairing,
     offset,
     mute,
-    step_hold,
+    step,
     tap_write,
     tap_clear,
     tap_select,
@@ -59,7 +59,7 @@ module ffe_core_regs (
     output                      pairing;
     output reg [111:0]          offset;
     output     [3:1]            mute;
-    output     [3:1]            step_hold;
+    output reg [3:1]            step;
     output reg [15:0]           tap_write;
     output reg [15:0]           tap_clear;
     output reg [1:0]            tap_select;
@@ -181,7 +181,21 @@ module ffe_core_regs (
         end
     end
 
-    assign pairing = pair_count != 7'd0;
+    // pairing is held in a register of its own, equal to pair_count != 0,
+    // because the decode sat at the head of the search's step paths
+    reg pairing_flag;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pairing_flag <= 1'b0;
+        end else if (pair_start) begin
+            pairing_flag <= 1'b1;
+        end else if (pair_count == 7'd1) begin
+            pairing_flag <= 1'b0;
+        end
+    end
+
+    assign pairing = pairing_flag;
 
     // ------------------------------------------------------------------------
     // Delays, depths, mute and step per echo cluster
@@ -194,6 +208,7 @@ module ffe_core_regs (
             localparam [7:0] HOME  = k;
 
             reg  [8:0] mute_count;
+            reg        mute_flag;
             reg  [3:0] step_count;
 
             wire [7:0] delay_here  = delay[8*(k-1) +: 8];
@@ -275,19 +290,35 @@ module ffe_core_regs (
                 end
             end
 
-            // cfg_step stays high for nine cycles from the delay change
+            // Equal to mute_count != 0, registered for the feet's launch paths
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    step_count <= 4'd0;
-                end else if (step_start) begin
-                    step_count <= 4'd8;
-                end else if (step_count != 4'd0) begin
-                    step_count <= step_count - 4'd1;
+                    mute_flag <= 1'b0;
+                end else if (mute_start) begin
+                    mute_flag <= 1'b1;
+                end else if (mute_count == 9'd1) begin
+                    mute_flag <= 1'b0;
                 end
             end
 
-            assign mute[k]      = mute_count != 9'd0;
-            assign step_hold[k] = step_start || (step_count != 4'd0);
+            // cfg_step stays high for nine cycles from the delay change. Its
+            // register stands here rather than at the column foot, so that
+            // the wire across the array follows the register.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    step_count <= 4'd0;
+                    step[k]    <= 1'b0;
+                end else begin
+                    step[k]    <= step_start || (step_count != 4'd0);
+                    if (step_start) begin
+                        step_count <= 4'd8;
+                    end else if (step_count != 4'd0) begin
+                        step_count <= step_count - 4'd1;
+                    end
+                end
+            end
+
+            assign mute[k] = mute_flag;
         end
     endgenerate
 

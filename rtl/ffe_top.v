@@ -140,7 +140,7 @@ module ffe_top (
     wire                 pairing;
     wire [111:0]         offset;
     wire [3:1]           mute;
-    wire [3:1]           step_hold;
+    wire [3:1]           step;
     wire [15:0]          tap_write;
     wire [15:0]          tap_clear;
     wire [1:0]           tap_select;
@@ -223,7 +223,7 @@ module ffe_top (
     wire [3:0]   c0_tap_clear;
     wire [1:0]   c0_tap_select;
     wire [15:0]  c0_tap_data;
-    wire         c0_step;
+    wire         c0_step = 1'b0;
 
     wire         c1_rst_n;
     wire [143:0] c1_row_data;
@@ -237,7 +237,7 @@ module ffe_top (
     wire [3:0]   c1_tap_clear;
     wire [1:0]   c1_tap_select;
     wire [15:0]  c1_tap_data;
-    wire         c1_step;
+    wire         c1_step = step[1];
 
     wire         c2_rst_n;
     wire [143:0] c2_row_data;
@@ -251,7 +251,7 @@ module ffe_top (
     wire [3:0]   c2_tap_clear;
     wire [1:0]   c2_tap_select;
     wire [15:0]  c2_tap_data;
-    wire         c2_step;
+    wire         c2_step = step[2];
 
     wire         c3_rst_n;
     wire [143:0] c3_row_data;
@@ -265,7 +265,7 @@ module ffe_top (
     wire [3:0]   c3_tap_clear;
     wire [1:0]   c3_tap_select;
     wire [15:0]  c3_tap_data;
-    wire         c3_step;
+    wire         c3_step = step[3];
 
     ffe_cluster_foot u_foot_0 (
         .clk              (clk),
@@ -282,7 +282,6 @@ module ffe_top (
         .tap_clear        (tap_clear[15:12]),
         .tap_select       (tap_select),
         .tap_value        (tap_value),
-        .step_hold        (1'b0),
         .tile_rst_n       (c0_rst_n),
         .launch_data      (c0_row_data),
         .launch_valid     (c0_row_valid),
@@ -294,8 +293,7 @@ module ffe_top (
         .cfg_tap_write    (c0_tap_write),
         .cfg_tap_clear    (c0_tap_clear),
         .cfg_tap_select   (c0_tap_select),
-        .cfg_tap_data     (c0_tap_data),
-        .cfg_step         (c0_step)
+        .cfg_tap_data     (c0_tap_data)
     );
 
     ffe_cluster_foot u_foot_1 (
@@ -313,7 +311,6 @@ module ffe_top (
         .tap_clear        (tap_clear[11:8]),
         .tap_select       (tap_select),
         .tap_value        (tap_value),
-        .step_hold        (step_hold[1]),
         .tile_rst_n       (c1_rst_n),
         .launch_data      (c1_row_data),
         .launch_valid     (c1_row_valid),
@@ -325,8 +322,7 @@ module ffe_top (
         .cfg_tap_write    (c1_tap_write),
         .cfg_tap_clear    (c1_tap_clear),
         .cfg_tap_select   (c1_tap_select),
-        .cfg_tap_data     (c1_tap_data),
-        .cfg_step         (c1_step)
+        .cfg_tap_data     (c1_tap_data)
     );
 
     ffe_cluster_foot u_foot_2 (
@@ -344,7 +340,6 @@ module ffe_top (
         .tap_clear        (tap_clear[7:4]),
         .tap_select       (tap_select),
         .tap_value        (tap_value),
-        .step_hold        (step_hold[2]),
         .tile_rst_n       (c2_rst_n),
         .launch_data      (c2_row_data),
         .launch_valid     (c2_row_valid),
@@ -356,8 +351,7 @@ module ffe_top (
         .cfg_tap_write    (c2_tap_write),
         .cfg_tap_clear    (c2_tap_clear),
         .cfg_tap_select   (c2_tap_select),
-        .cfg_tap_data     (c2_tap_data),
-        .cfg_step         (c2_step)
+        .cfg_tap_data     (c2_tap_data)
     );
 
     ffe_cluster_foot u_foot_3 (
@@ -375,7 +369,6 @@ module ffe_top (
         .tap_clear        (tap_clear[3:0]),
         .tap_select       (tap_select),
         .tap_value        (tap_value),
-        .step_hold        (step_hold[3]),
         .tile_rst_n       (c3_rst_n),
         .launch_data      (c3_row_data),
         .launch_valid     (c3_row_valid),
@@ -387,8 +380,7 @@ module ffe_top (
         .cfg_tap_write    (c3_tap_write),
         .cfg_tap_clear    (c3_tap_clear),
         .cfg_tap_select   (c3_tap_select),
-        .cfg_tap_data     (c3_tap_data),
-        .cfg_step         (c3_step)
+        .cfg_tap_data     (c3_tap_data)
     );
 
     // ------------------------------------------------------------------------
@@ -891,7 +883,7 @@ module ffe_top (
         .pairing        (pairing),
         .offset         (offset),
         .mute           (mute),
-        .step_hold      (step_hold),
+        .step           (step),
         .tap_write      (tap_write),
         .tap_clear      (tap_clear),
         .tap_select     (tap_select),

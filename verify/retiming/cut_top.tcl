@@ -3,13 +3,13 @@
 # Top level with every other unit cut out
 # ============================================================================
 
-# Reads one RTL copy and leaves ffe_top with the search controller and the
-# core-side registers flattened into it. Every other unit becomes a set of
-# ports named instance.pin, so both copies are compared on the same cuts.
+# Reads one RTL copy and leaves ffe_top with the search controller, the
+# core-side registers and any further files named flattened into it. Every
+# other unit becomes a set of ports named instance.pin, so both copies are
+# compared on the same cuts.
 
 lassign $argv rtl_dir name
-
-set kept {ffe_top.v ffe_search.v ffe_core_regs.v}
+set kept [concat {ffe_top.v ffe_search.v ffe_core_regs.v} [lrange $argv 2 end]]
 set boxed {}
 foreach file [lsort [glob $rtl_dir/*.v]] {
     if {[lsearch -exact $kept [file tail $file]] < 0} {

@@ -3,7 +3,7 @@
 # Old against new top over the same ports and cuts
 # ============================================================================
 
-lassign $argv reference_dir candidate_dir depth
+lassign $argv reference_dir candidate_dir depth extra
 
 source proof.tcl
 
@@ -13,7 +13,7 @@ source proof.tcl
 
 foreach {name dir} [list gold $reference_dir gate $candidate_dir] {
     yosys design -reset
-    yosys tcl cut_top.tcl $dir $name
+    yosys tcl cut_top.tcl $dir $name {*}$extra
     yosys design -stash $name
 }
 yosys design -reset

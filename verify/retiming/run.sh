@@ -11,7 +11,7 @@ here=$root/verify/retiming
 out=$root/build/retiming
 
 usage() {
-    echo "usage: run.sh top|search REFERENCE [CANDIDATE]" >&2
+    echo "usage: run.sh top|search|flags REFERENCE [CANDIDATE]" >&2
     echo "       REFERENCE and CANDIDATE are revisions; no CANDIDATE is the working tree" >&2
     exit 2
 }
@@ -40,10 +40,16 @@ work=$out/$case
 rtl_copy "$reference" "$work/reference"
 rtl_copy "$candidate" "$work/candidate"
 
+kept=""
 case $case in
     top)
         script=prove_top.tcl
         depth=4
+        ;;
+    flags)
+        script=prove_top.tcl
+        depth=4
+        kept=ffe_cluster_foot.v
         ;;
     search)
         script=prove_search.tcl
@@ -62,11 +68,19 @@ if [ "$case" = top ]; then
     grep -q 'wire \[3:1\] depth_is_max' "$file" || { echo "run.sh: depth limit wires not added" >&2; exit 1; }
 fi
 
+# The reference gets wires named as the candidate's decode registers
+if [ "$case" = flags ]; then
+    file=$work/reference/ffe_core_regs.v
+    sed -i -e "s/^\( *\)assign pairing = pair_count != 7'd0;/&\n\1(* keep *) wire pairing_flag = pairing;/" \
+        -e "s/^\( *\)assign mute\[k\] *= mute_count != 9'd0;/&\n\1(* keep *) wire mute_flag = mute[k];/" "$file"
+    [ "$(grep -c 'wire pairing_flag\|wire mute_flag' "$file")" = 2 ] || { echo "run.sh: flag wires not added" >&2; exit 1; }
+fi
+
 # The scripts write their lists and status beside the log
 rm -f "$work"/*.txt "$work/yosys.log"
 cp "$here"/*.tcl "$here"/search_delayed.v "$work/"
 status=0
-(cd "$work" && yosys -p "tcl $script reference candidate $depth") > "$work/yosys.log" 2>&1 || status=$?
+(cd "$work" && yosys -p "tcl $script reference candidate $depth $kept") > "$work/yosys.log" 2>&1 || status=$?
 
 grep -E '^ports:|^ERROR|PROOF FAIL' "$work/yosys.log" || true
 grep -E 'Of those cells' "$work/status.txt" 2>/dev/null | sed 's/^ *//' || true
