@@ -94,12 +94,14 @@ ci: ci-checks tile-ci top-ci
 equivalence:
 	verify/equivalence/run.sh
 
-# Equivalence proofs of the retimed search paths, about 25 seconds. The
+# Equivalence proofs of the retimed search paths, about 45 seconds. The
 # registered step test is proven on the top with every other unit cut out,
-# and the current search controller against the one before it behind a tap
-# register stage.
+# the current search controller against the one before it behind a tap
+# register stage, and the registered flags and step registers on the top
+# with the feet kept as well.
 .PHONY: retiming-proof
 
 retiming-proof:
 	verify/retiming/run.sh top 96fd7cd e4e42c3
 	verify/retiming/run.sh search e4e42c3
+	verify/retiming/run.sh flags f28a3fc 132bddc

@@ -165,7 +165,7 @@ commit. Changes since the freeze:
 | 591fe4f | The search controller tests each coefficient against the threshold as two signed compares of its raw upper byte (u >= 2T-1 or u <= -2T), in place of rounding, negation and compare. Same function, proven by Yosys induction against the frozen module. | The routed top's worst setup path (-251.6 ps at SS) ran through those three carry chains behind a 390 ps channel wire (runs/top_routed.rst). |
 | e4e42c3 | The core-side register file keeps registered flags for depth_k = 63 and depth_k = 1, loaded at the same edge and in the same branch as the depths, and gives the search controller `step_refused[3:1]` in place of the depths. Same function, proven by Yosys induction on the top with every other unit cut out (`make retiming-proof`, 25,701 of 25,701 cells). | The routed top missed setup at SS by 160.1 ps on `u_core_regs/depth[14]` through the step-refused compare, the step logic and a 68.5 fF channel wire to `u_foot_2/cfg_step` (runs/top_routability_route.rst). |
 | b8d6e50 | The search controller registers the upper byte of every tap of `tap_data` as it arrives and judges strength from that register one cycle later (specification, section 6.6). Proven equal to the previous controller behind one register stage on `tap_data`; model, bench cases `search_restart` and `search_residue` and vectors updated. | The routed top missed setup at SS by 167.5 ps on `u_tile_06/tap_data[8]` through a 74.4 fF channel wire and the threshold test to `u_search/strong_tile[6]` (runs/top_routability_route.rst). |
-| (this commit) | The core-side register file holds the pending pairing and each cluster's mute in registers of their own (equal to `pair_count != 0` and `mute_count != 0` at every edge), and each echo cluster's `cfg_step` register moves from its column foot into the register file, reset two edges after the core synchronizer as the foot's was. Same function at every tile pin and port, proven by Yosys induction on the top with the feet, the search controller and the register file kept and every other unit cut out (`verify/retiming/run.sh flags`, 26,556 of 26,556 cells; two wrong flags fail it); model tests, the 13 bench runs, the reset check and the update latency re-run and pass. | After its ECO stage the route of build `ffe_top_j` missed setup at SS by 114.1 ps from `u_core_regs/pair_count[3]` through the search's step decision and a 67 fF wire across the array to `u_foot_2/cfg_step`, and 254 more endpoints started at `pair_count`'s decode (`u_search/dwell`, -41.4 ps) or `mute_count`'s (`u_foot_3/launch_data`, -8.3 ps); sign-off `--only slack` on that build. |
+| 132bddc | The core-side register file holds the pending pairing and each cluster's mute in registers of their own (equal to `pair_count != 0` and `mute_count != 0` at every edge), and each echo cluster's `cfg_step` register moves from its column foot into the register file, reset two edges after the core synchronizer as the foot's was. Same function at every tile pin and port, proven by Yosys induction on the top with the feet, the search controller and the register file kept and every other unit cut out (`verify/retiming/run.sh flags`, 26,556 of 26,556 cells; two wrong flags fail it); model tests, the 13 bench runs, the reset check and the update latency re-run and pass. | After its ECO stage the route of build `ffe_top_j` missed setup at SS by 114.1 ps from `u_core_regs/pair_count[3]` through the search's step decision and a 67 fF wire across the array to `u_foot_2/cfg_step`, and 254 more endpoints started at `pair_count`'s decode (`u_search/dwell`, -41.4 ps) or `mute_count`'s (`u_foot_3/launch_data`, -8.3 ps); sign-off `--only slack` on that build. |
 
 ## Sign-off
 
