@@ -134,20 +134,23 @@ proc array_crossing_nets {{span_um 30}} {
     return $nets
 }
 
-# Global route with the nets across the array on the clock layers (M5 to
-# M7). Before, they took M3 in the channels: 224 to 248 um of it for the
+# Global route with NETS on the clock layers (M5 to M7). The nets across
+# the array took M3 in the channels before: 224 to 248 um of it for the
 # lower tiles' tap_data, with 450 to 674 ps of slew at the band against 320
 # (runs/top_west_fifos.rst). The router has no layer range for a single net;
 # it gives the clock range to a net that is typed CLOCK and has no register
-# clock pin, so the crossing nets are typed CLOCK for the route only and
-# SIGNAL again after it. ARGS go to global_route.
-proc global_route_crossing {args} {
-    set nets [array_crossing_nets]
+# clock pin, so the nets are typed CLOCK for the route only and SIGNAL
+# again after it. ARGS go to global_route.
+proc global_route_lifted {nets args} {
     foreach net $nets { $net setSigType CLOCK }
-    puts "nets across the tile array routed on the clock layers: [llength $nets]"
+    puts "nets routed on the clock layers: [llength $nets]"
     set failed [catch {global_route {*}$args} message options]
     foreach net $nets { $net setSigType SIGNAL }
     if {$failed} { return -options $options $message }
+}
+
+proc global_route_crossing {args} {
+    global_route_lifted [array_crossing_nets] {*}$args
 }
 
 # The clock port a clock net descends from, through buffers and gates
@@ -251,10 +254,17 @@ proc array_box {} {
 # um to the band edges, where a BUFx2 then drove a whole channel (-1,489.5
 # ps at SS; runs/top_padded_route.rst).
 proc array_through_nets {} {
-    lassign [array_box] x0 y0 x1 y1
     set nets [array_crossing_nets]
+    return [concat $nets [band_to_band_nets $nets]]
+}
+
+# Signal nets with pins both above and below the tile array, other than
+# those in SKIP
+proc band_to_band_nets {{skip {}}} {
+    lassign [array_box] x0 y0 x1 y1
     set seen [dict create]
-    foreach net $nets { dict set seen [$net getId] 1 }
+    foreach net $skip { dict set seen [$net getId] 1 }
+    set nets {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [dict exists $seen [$net getId]]} continue
         set above 0

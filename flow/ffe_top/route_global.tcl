@@ -42,12 +42,26 @@ if {![info exists ::env(GRT_RESISTANCE_AWARE)] || $::env(GRT_RESISTANCE_AWARE)} 
 # first route against -33.9 without, repair found 1,159 slew violations
 # against 974, and legalization then failed on a repair buffer left in the
 # array (runs/top_west_fifos.rst), so it stays off.
-set route_command global_route
-if {[info exists ::env(GRT_CROSSING)] && $::env(GRT_CROSSING)} {
-    set route_command global_route_crossing
+#
+# The nets from band to band with no tile pin (the register file's requests
+# and tap data to the column feet) go on the clock layers too. On build
+# ffe_top_j the 157 such nets held 13.0 mm of M3 against 7.0 mm of M7, and
+# u_core_regs/tap_value[14] reached u_foot_0/cfg_tap_data[14] over 228 um of
+# M3 (465 ps of wire, -86.7 ps at SS after the ECO stage). GRT_BAND=0
+# routes them as signals.
+proc lifted_nets {} {
+    set crossing [array_crossing_nets]
+    set lifted {}
+    if {![info exists ::env(GRT_BAND)] || $::env(GRT_BAND)} {
+        set lifted [band_to_band_nets $crossing]
+    }
+    if {[info exists ::env(GRT_CROSSING)] && $::env(GRT_CROSSING)} {
+        set lifted [concat $crossing $lifted]
+    }
+    return $lifted
 }
-puts "$route_command $route_args"
-$route_command {*}$route_args
+puts "global_route $route_args"
+global_route_lifted [lifted_nets] {*}$route_args
 
 estimate_parasitics -global_routing
 # The port budgets count from the registers' mean clock arrival, which the
@@ -85,7 +99,7 @@ global_connect
 # put tap_data's channel segments back on M3 and M5 (385 ps on one wire) and
 # took setup at SS from -33.4 to -239.4 ps. The repaired design is therefore
 # routed again in full.
-$route_command {*}$route_args
+global_route_lifted [lifted_nets] {*}$route_args
 estimate_parasitics -global_routing
 puts "after repair and a second global route\n[corner_slacks]"
 
