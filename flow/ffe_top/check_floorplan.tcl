@@ -300,6 +300,24 @@ if {[llength $tiles] != 16 || [llength $chain] != 16} {
         }
     }
     puts "foot registers placed: $foot_registers"
+
+    # Sample register on the sample pins' side of FIFO1's stack
+    set fifo1_x ""
+    foreach inst [$block getInsts] {
+        if {[string match u_fifo_1/* [$inst getName]] && [[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+            set fifo1_x [[$inst getBBox] xMax]
+        }
+    }
+    set sample_registers 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sample_(data|valid)} [$inst getName]]} continue
+        if {![[$inst getMaster] isSequential] || ![$inst isPlaced]} continue
+        incr sample_registers
+        if {$fifo1_x ne "" && [[$inst getBBox] xMin] > $fifo1_x} {
+            fail "register [$inst getName] at [format {%.1f %.1f} [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]]] is east of FIFO1's stack"
+        }
+    }
+    puts "sample registers placed: $sample_registers"
 }
 
 # ----------------------------------------------------------------------------

@@ -250,7 +250,11 @@ dict for {fifo box} $fifo_boxes {
 dict set places C3 [list [dict get $fifo_boxes 3 pins] $core_base $array_left [expr {$corridor - 2.16}]]
 
 # Each asynchronous reset synchronizer sits beside the handshake outputs
-# that it gates.
+# that it gates. The sample register, the FIFO pointers and their reset
+# register join FIFO1's channel, between the sample pins and FIFO1's stack:
+# held by no region, global placement of the RTL of commit 132bddc spread the
+# 144 sample registers over x 2 to 316 um and y 2 to 217 um, and the reset's
+# wire to them read -136.2 ps at SS after the clock stage.
 set units {
     u_axi_regs/*        north
     u_core_regs/*       north
@@ -263,6 +267,10 @@ set units {
     u_foot_2/*          C2
     u_foot_3/*          C3
     u_fifo_1/*          F1
+    sample_*            F1
+    write_pointer*      F1
+    fill_count*         F1
+    core_rst_n*         F1
     u_fifo_2/*          F2
     u_fifo_3/*          F3
 }
