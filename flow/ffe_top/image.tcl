@@ -23,5 +23,11 @@ if {$stage eq "3_1_place_gp"} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-    save_image -area $area -width 1200 [file normalize $::env(BUILD_DIR)/ffe_top_$stage.png]
+    set name ffe_top_$stage
+    # IMAGE_AREA {x0 y0 x1 y1} in um shows a detail
+    if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+        set area $::env(IMAGE_AREA)
+        set name ${name}_detail
+    }
+    save_image -area $area -width 1200 [file normalize $::env(BUILD_DIR)/$name.png]
 }
