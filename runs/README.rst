@@ -67,6 +67,14 @@ runs with a tree. The DRC column counts the router's markers.
    top spine clear, route        45d82fe  route         \-         \-          \-       0         265     stopped after 13 passes
    top edge ties, global route   23adee8  global route  -8.0       \-          +3.1     0         \-      repaired, routed again
    top edge ties, route          23adee8  route         -155.8     \-          -16.4    0         11      flow timer; 24 passes (bound)
+   top edge ties, ECO stage      6bb758b  sign-off      -114.1     -7,092      +4.6     0         75      parts; ECO route at its bound
+   top lane, placement           f28a3fc  placement     -47.1      -93         +32.9    \-        \-      C3's foot west of the array
+   top lane, clock tree          f28a3fc  clock tree    -47.0      \-          +10.0    \-        \-      1,629 hold buffers
+   top lane, global route        f28a3fc  global route  -15.3      \-          +0.4     0         \-      repaired, routed again
+   top lane, band-net trial      1eed805  global route  -9.5       \-          +6.3     0         \-      band-to-band nets on M5-M7
+   top lane, route               f28a3fc  route         \-         \-          \-       0         4       24 passes (bound); none at corner
+   top flags, placement          d48124a  placement     -4.3       -14         +38.8    \-        \-      registered flags, RTL 132bddc
+   top flags, clock tree         d48124a  clock tree    -14.2      \-          +10.0    \-        \-      1,133 hold buffers
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
@@ -76,6 +84,7 @@ Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
 ``top_feet_route.rst``, ``top_workload_power.rst``,
 ``top_padded_route.rst``, ``top_routability_route.rst``,
 ``top_retimed_route.rst``, ``top_corner_route.rst``,
+``top_lane_route.rst``,
 ``tile_release_bars.rst``. Layout
 pictures: ``ffe_tile_placed.png``,
 ``ffe_tile_routed.png``, ``ffe_top_placed.png``, ``ffe_top_routed.png``
@@ -85,6 +94,8 @@ the registers at the feet), ``ffe_top_padded_routed.png`` (the padded
 top's route, twelve passes), ``ffe_top_routability_routed.png`` (the
 routability-driven top after its first ECO run) and
 ``ffe_top_retimed_routed.png`` (the retimed RTL after its first ECO
-run) and ``ffe_top_corner_routed.png`` (the route with the ties at their
-pins, before its ECO stage). The sign-off figures that ``signoff run --record`` keeps are in
+run), ``ffe_top_corner_routed.png`` (the route with the ties at their
+pins, before its ECO stage), ``ffe_top_eco_routed.png`` (the same build
+after its ECO stage) and ``ffe_top_j_corner.png`` (tile 0's lower left
+corner on that build's route). The sign-off figures that ``signoff run --record`` keeps are in
 ``signoff.csv``.

@@ -16,14 +16,14 @@ tap, and a search controller moves weak taps to new delays. The top level
 (`ffe_top`) holds the FIFOs, the slicer, the search controller and an
 AXI4-Lite register file. The kit is ASAP7.
 
-![Routed top level](runs/ffe_top_retimed_routed.png)
+![Routed top level](runs/ffe_top_eco_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their covering tests are in
 `doc/design_review.rst`, and the integration notes are in
-`doc/integration.rst`. The picture is the top on the retimed RTL after its
-first ECO run (the tiles in four columns, the nine FIFO macros in three
-stacks at the left), made by `flow/ffe_top/image.tcl`.
+`doc/integration.rst`. The picture is build `ffe_top_j` after its ECO
+stage (the tiles in four columns, the nine FIFO macros in three stacks at
+the left), made by `flow/ffe_top/image.tcl` and reduced to 16 colours.
 
 ## Status
 
@@ -36,30 +36,26 @@ slice check passes on that tile's final database
 equivalent at the top (design review, section 5).
 
 Open: the top (`ffe_top`) is **not signed off**, and release 1.0 has not
-been made. The top's floorplan was revised (commit 002716b): the nine FIFO
-macros stand in the west region, the power grid keeps its M5 VDD stripes
-over the rows under the tile array, and port buffers stand at their pins.
-On it, sign-off's IR check passes (1.30% against 2%). The retimed RTL
-(commits e4e42c3 and b8d6e50) was built from synthesis on the
-routability-driven placement settings of commit 75d8b1b and routed in
-thirteen passes to 303 markers (build `ffe_top_h`). Its first ECO run
-(flow e81a21c) reads in sign-off -152.0 ps of setup at SS, passing at TT
-and FF, and -39.9 ps of hold at FF, with port skew passing and 257
-markers (runs/top_retimed_route.rst); these are still the top's sign-off
-figures. The worst setup paths are the register file's requests from
-`ctrl_clk` to the feet; the hold misses are FIFO 2's write data, whose
-clock the ECO stage's reroute made late. Since then the flow leads
-`ctrl_clk` by 60 ps, keeps the clock nets routed in the ECO stage, runs
-the south clock spine clear of the array with the FIFO taps at their
-macros (commit 45d82fe), and puts the ties of tile 0's 432 sum inputs
-under their pins instead of at its corner (commit 23adee8). On the same
-synthesis (build `ffe_top_j`) the detailed route ended at its bound of 24
-passes with 11 markers, all on tile 0's west edge where C3's row data
-turn up from its foot (runs/top_corner_route.rst), and its extraction
-reads -155.8 ps of setup at SS and -16.4 ps of hold at FF in the flow
-timer, against -193.7 and -26.5 ps on run h's route. The ECO stage has not
-completed on that route yet. The tile passes signoff's release bars (`make
-release-tile`, runs/tile_release_bars.rst).
+been made. The latest top taken through its ECO stage to GDS is build
+`ffe_top_j` (the RTL of commits e4e42c3 and b8d6e50, flow of commit
+6bb758b). Sign-off in parts reads -114.1 ps of setup at SS on 346
+endpoints, hold passing at every corner (+4.6 ps at FF), a clock-pin slew
+of 64.95 ps at TT on one pin and 302 pins over the slew limit on the channel
+wires, and its ECO route ended at its bound with 75 markers, 50 of them at
+tile 0's lower left corner. `scripts/clock_tree.sh` passes on it (skew
+92.9 ps at SS), and `scripts/flat_timing.sh` fails on the same setup and
+on -1.5 ps of hold at FF between tiles 2 and 3 (runs/top_lane_route.rst).
+Since then C3's foot stands west of the array beside a 12 um lane (commit
+f28a3fc), and on the same RTL (build `ffe_top_l`) the detailed route ended
+at its bound of 24 passes with 4 markers, none of them at the corner. The
+nets from band to band are routed on M5 to M7 (commit 1eed805). The RTL
+registers the pairing and mute decodes and holds the step registers in the
+register file (commit 132bddc, proven equivalent by induction), and the
+sample register stays in FIFO1's channel (commit d48124a). On that RTL
+(build `ffe_top_m`) placement reads -4.3 ps and the clock stage -14.2 ps
+at SS and +10.0 ps at FF, and it has not been routed in detail yet. The
+tile passes signoff's release bars (`make release-tile`,
+runs/tile_release_bars.rst).
 
 The targets against the measured results are given below. Each figure names
 the run and the commit that made it.
@@ -77,18 +73,18 @@ the run and the commit that made it.
 | Tile size | 27,000 cells planned | 22,440 synthesized | tile sign-off, run 3, commit 1e5501c |
 | Tile outline 2:1, 58% start | | 102.6 x 51.3 um, 57.5% | runs/tile_placed_timing.rst, commit e91a45a |
 | SLVT share | at most 32% | tile 12.19% | `scripts/layout_checks.sh tile` on the final database, tile run 3, commit 1e5501c |
-| Top setup slack at SS, routed | met | -152.0 ps, 190 of 17,216 endpoints (the register file's requests on `ctrl_clk`, `u_axi_regs/write_word_2` to `u_foot_2/cfg_step`); passes at TT (+44.0 ps) and FF; the earlier RTL's best was -220.0 ps | top sign-off `--only slack,clocks,electrical` on the retimed RTL after its first ECO run (runs/top_retimed_route.rst; RTL e4e42c3 and b8d6e50, flow e81a21c, build `ffe_top_h`) |
-| Top hold slack | met | -39.9 ps at FF on 128 endpoints (FIFO 2's write data: the ECO stage's reroute of the FIFO taps' clock nets made their clock 43 ps later at FF than balanced) | same run |
-| Top slew (electrical) | 320 ps | 330 pins over at SS (worst 873.9 ps), 182 at TT, 172 at FF, on channel wires from the tiles' edge pins; capacitance passes | same run |
-| Top clock-pin slew | 60 ps at TT | 66.5 ps on 4 of 3,438 pins (`u_core_regs/tap_snapshot[204]`); port skew passes at every corner (34.7 ps at FF against 44.5) | same run |
-| Top router markers | 0 | 11 after 24 passes (the stage's bound), all on tile 0's west edge; the earlier route of run h had 303 after thirteen passes, 228 of them at tile 0's lower left corner, and 257 after its first ECO run | runs/top_corner_route.rst (commit 23adee8, build `ffe_top_j`); runs/top_retimed_route.rst (flow e81a21c, build `ffe_top_h`) |
-| Top global route | no overflow | no overflow, -8.0 ps at SS and +3.1 ps at FF after repair; -9.0 ps and +3.7 ps on run h | runs/top_corner_route.rst (commit 23adee8, build `ffe_top_j`); runs/top_retimed_route.rst (flow e81a21c, build `ffe_top_h`) |
+| Top setup slack at SS, routed | met | -114.1 ps, 346 of 17,216 endpoints (`u_core_regs/pair_count[3]` through the search's step decision to `u_foot_2/cfg_step`; tap data on 228 um of M3 to `u_foot_0/cfg_tap_data[14]`); passes at TT and FF; run h read -152.0 ps | top sign-off `--only slack,clocks,electrical` on build `ffe_top_j` after its ECO stage (runs/top_lane_route.rst; RTL e4e42c3 and b8d6e50, flow 6bb758b) |
+| Top hold slack | met | +4.6 ps at FF, passes at every corner (run h: -39.9 ps) | same run |
+| Top slew (electrical) | 320 ps | 302 pins over at SS (worst 1.064 ns), 167 at TT, 161 at FF, on channel wires from the tiles' edge pins and one band-to-band net on M3; capacitance passes | same run |
+| Top clock-pin slew | 60 ps at TT | 64.95 ps on 1 of 3,438 pins (`u_core_regs/tap_snapshot[217]`); port skew passes | same run |
+| Top router markers | 0 | 4 after 24 passes (the stage's bound), none at tile 0's corner: 3 in the north band over the core-side register file, 1 at tile 7's west edge; on the earlier floorplan 11 after 24 passes and 75 after the ECO stage's route, most of them at tile 0's corner | runs/top_lane_route.rst (commit f28a3fc, build `ffe_top_l`; build `ffe_top_j`, commit 23adee8 and flow 6bb758b) |
+| Top global route | no overflow | no overflow, -15.3 ps at SS and +0.4 ps at FF after repair on build `ffe_top_l`; -9.5 ps and +6.3 ps with the band-to-band nets on M5 to M7 (trial build `ffe_top_lb`) | runs/top_lane_route.rst (commits f28a3fc and 1eed805) |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
-| Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: retimed RTL after its first ECO run, flow e81a21c, build `ffe_top_h`; tile: run 3, commit 1e5501c) |
-| Insertion 595 ps, skew 100 ps | | after the first ECO run on the retimed RTL: latest 546.7 ps; skew 111.3 ps at SS (CLOCK TREE FAIL, tile 10 to FIFO 2's RAM 1), 85.9 at TT, 96.5 at FF; top share to tile pins up to 359.1 ps against 350 (tiles 7 and 8) | `scripts/clock_tree.sh` on the same database |
-| Flat setup and hold | met | -152.0 ps at SS (193 endpoints), hold -39.9 ps at FF (122 endpoints) | `scripts/flat_timing.sh` on the same database |
-| Top SLVT share | at most 32% | 21.37% of the top's own cells | `scripts/layout_checks.sh top` on the same database |
+| Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: build `ffe_top_j` after its ECO stage; tile: run 3, commit 1e5501c) |
+| Insertion 595 ps, skew 100 ps | | CLOCK TREE PASS: latest 500.1 ps; skew 92.9 ps at SS, 77.0 at TT, 92.9 at FF; top share to tile pins up to 321.2 ps against 350 (tile 3) | `scripts/clock_tree.sh` on build `ffe_top_j` after its ECO stage |
+| Flat setup and hold | met | -114.1 ps at SS (350 endpoints), hold -1.5 ps at FF (7 endpoints, tile 2 to tile 3's running sum) | `scripts/flat_timing.sh` on the same database |
+| Top SLVT share | at most 32% | 21.31% of the top's own cells | `scripts/layout_checks.sh top` on the same database |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst, commit 89cfd3d |
 | Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels, on the retimed RTL too (top 29 of 30 and 20 of 20 in control); the same two survivors, both proven equivalent at the top | `signoff run --only mutants` in `make ci` (run of the test command on commit e754792); `verify/equivalence/run.sh` (design review, section 5; commit a6b3ef2) |
 | Coverage (90% lines and branches) | | PASS (top, retimed RTL: 547 of 548 lines, 211 of 213 branches) | `signoff run --only coverage` in `make ci` (run of the test command on commit e754792) |
@@ -99,40 +95,34 @@ scripts below confirm them.
 
 Open, in the order they come next:
 
-- The ECO stage on the route of build `ffe_top_j` (commit 23adee8), with
-  the `ctrl_clk` lead, the kept clock nets and the fallback after a pin
-  without an access point (commits 29d642f, 6ac8e28 and 3f41734), then
-  the final database, GDS and sign-off's parts. None of these has
-  finished on a route with the lead. On `ffe_top_j` the stage repaired to
-  -62.6 ps of setup at SS and +10.0 ps of hold at FF before its route
-  (run h's first ECO run: -107.4 and +10.0 ps), and its route was stopped
-  after two passes (2,519 markers) at the end of the working session
-  (runs/top_corner_route.rst); the stage takes about 75 minutes on 12 to
-  14 threads.
-- The top's detailed route does not end on its own: build `ffe_top_j`
-  stopped at its bound of 24 passes with 11 markers, all on tile 0's
-  west edge, where C3's 144 row-data and 24 error-sign wires leave foot 3
-  at the corner and run up the 6.4 um between FIFO 3's stack and the
-  array (runs/top_corner_route.rst).
-- Setup at SS: the register file's requests from `ctrl_clk` to the feet
-  and the core's offsets (-152.0 ps, 190 endpoints). The lead of
-  `ctrl_clk` is the first fix; the request decode could act in the
-  request's second core cycle, with the multicycle proven, if that is
-  not enough.
-- Hold at FF: the ECO stage's reroute of the FIFO taps' clock nets made
-  FIFO 2's clock late (-39.9 ps, 128 endpoints). Commit 6ac8e28 keeps
-  those nets routed.
-- Clock: skew 111.3 ps at SS against 100 and a top share of 359.1 ps
-  against 350 on the same database, both at the FIFO and tile taps whose
-  clock nets were rerouted; clock-pin slew 66.5 ps at TT on 4 pins. At
-  FF the two-corner balance brought the skew from 107.4 to 96.5 ps.
-- Sign-off of the top: routing, DRC and LVS were not run to their end.
-  The DRC deck runs at four 10 um windows a minute on four jobs, about
-  two hours for the top's 499 windows, and its run held 18 GB.
-- Long wires across the tile array: channel nets from the tiles' edge
-  pins drive up to about 250 um of wire, with up to 874 ps of slew at the
-  band's first repeater against 320 (330 pins at SS). Three global-route
-  attempts failed (runs/top_feet_route.rst).
+- The detailed route, ECO stage, final database and sign-off of the RTL
+  of commit 132bddc on the current flow (build `ffe_top_m`, clock stage
+  done). Its global route stage met GRT-0183 (a heap underflow in the
+  router's 3D maze route) in the resizer's incremental reroute on three
+  runs, each on a net that the repair had just made; the stage now goes on
+  without the rest of that repair, and the ECO stage repairs the routed
+  top (runs/top_lane_route.rst). What triggers the tool's failure was not
+  found.
+- Router markers: the route of build `ffe_top_l` ended at its bound with 4
+  markers, 3 in the north band where the running sum turns from tile 3
+  to tile 4 over the core-side register file's densest cells, and 1 at
+  tile 7's west edge (runs/top_lane_route.rst).
+- Setup at SS: -114.1 ps on build `ffe_top_j`, behind the decode of
+  `pair_count` and a wire across the array to the feet's `cfg_step`, and
+  tap data on M3; the RTL of commit 132bddc and the band-to-band nets on
+  M5 to M7 (commit 1eed805) address both, not yet routed. Flat hold at FF
+  reads -1.5 ps on 7 running-sum endpoints between tiles 2 and 3, where
+  the tile model at sign-off reads +4.6 ps.
+- Clock-pin slew 64.95 ps at TT on one pin of build `ffe_top_j`.
+- Sign-off of the top: DRC and LVS were not run to their end on a route
+  without markers. The DRC deck runs at four 10 um windows a minute on
+  four jobs, about two hours for the top's 499 windows, and its run held
+  18 GB.
+- Long wires across the tile array: channel nets from the tiles' edge pins
+  drive up to about 250 um of wire, with up to 1.064 ns of slew at the
+  band's first repeater against 320 (302 pins at SS on build `ffe_top_j`).
+  Three global-route attempts failed (runs/top_feet_route.rst); the tile's
+  outputs are specified at a 5 fF load.
 - Review findings F2 and F3 of the floorplan revision (design review,
   section 4): the FIFO read address from the north band has no budget,
   and nothing keeps the cascade rows off the stacks' pin edges on M6 (no
