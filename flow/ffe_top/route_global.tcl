@@ -47,12 +47,13 @@ if {![info exists ::env(GRT_RESISTANCE_AWARE)] || $::env(GRT_RESISTANCE_AWARE)} 
 # and tap data to the column feet) go on the clock layers too. On build
 # ffe_top_j the 157 such nets held 13.0 mm of M3 against 7.0 mm of M7, and
 # u_core_regs/tap_value[14] reached u_foot_0/cfg_tap_data[14] over 228 um of
-# M3 (465 ps of wire, -86.7 ps at SS after the ECO stage). GRT_BAND=0
-# routes them as signals.
-proc lifted_nets {} {
+# M3 (465 ps of wire, -86.7 ps at SS after the ECO stage). They are lifted
+# in the full route that the detailed route follows. GRT_BAND=0 routes them
+# as signals.
+proc lifted_nets {band} {
     set crossing [array_crossing_nets]
     set lifted {}
-    if {![info exists ::env(GRT_BAND)] || $::env(GRT_BAND)} {
+    if {$band && (![info exists ::env(GRT_BAND)] || $::env(GRT_BAND))} {
         set lifted [band_to_band_nets $crossing]
     }
     if {[info exists ::env(GRT_CROSSING)] && $::env(GRT_CROSSING)} {
@@ -60,48 +61,58 @@ proc lifted_nets {} {
     }
     return $lifted
 }
-puts "global_route $route_args"
-global_route_lifted [lifted_nets] {*}$route_args
+# Repair between two full routes (GRT_REPAIR=1) is off: on the RTL of
+# commit 132bddc (build ffe_top_m) the resizer's incremental reroute stopped
+# with GRT-0183, a heap underflow in the router's 3D maze route, on three
+# runs, each on a net that the repair had just made (net7179, net7135,
+# net7154); going on after it, the second full route stopped with GRT-0171,
+# and repeated on placement estimates the repair inserted 10,419 hold
+# buffers and stopped at the resizer's buffer limit (RSZ-0060). The ECO
+# stage repairs the routed top.
+if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR)} {
+    puts "global_route $route_args"
+    global_route_lifted [lifted_nets 0] {*}$route_args
 
+    estimate_parasitics -global_routing
+    # The port budgets count from the registers' mean clock arrival, which
+    # the SDC measures when it is read; read at load, it measured the tree
+    # on bare wires (flow/ffe_top/eco.tcl gives what that cost). It is read
+    # again on the global route's parasitics.
+    read_checked_sdc $::env(SDC_FILE)
+    puts "after global route\n[corner_slacks]"
+
+    # Slew and capacitance get margins, since the first routed top had 486
+    # pins over the slew limit on long repair wires that the estimates had
+    # passed. Setup is repaired on the worst paths only, and hold at the
+    # fast corner. Repair stays off the nets to be routed on the clock
+    # layers, as the ECO stage's does off every net over the array: a
+    # buffer on one could stand only at a band edge.
+    set kept [join [lmap net [lifted_nets 1] { get_nets -quiet [$net getName] }]]
+    set_dont_touch $kept
+    if {[catch {
+        repair_design -slew_margin 20 -cap_margin 10
+        repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 60
+        repair_timing -hold -hold_margin 10 -allow_setup_violations
+    } message]} {
+        puts "repair after global route stopped: $message"
+        exit 1
+    }
+    unset_dont_touch $kept
+    detailed_placement
+    check_placement -verbose
+    global_connect
+
+    # The resizer reroutes the nets it changes incrementally, and that
+    # route is not resistance-aware: on the first placement of the
+    # west-region FIFOs it put tap_data's channel segments back on M3 and
+    # M5 (385 ps on one wire) and took setup at SS from -33.4 to -239.4 ps.
+    # The repaired design is therefore routed again in full.
+}
+puts "global_route $route_args"
+global_route_lifted [lifted_nets 1] {*}$route_args
 estimate_parasitics -global_routing
-# The port budgets count from the registers' mean clock arrival, which the
-# SDC measures when it is read; read at load, it measured the tree on bare
-# wires (flow/ffe_top/eco.tcl gives what that cost). It is read again on
-# the global route's parasitics.
 read_checked_sdc $::env(SDC_FILE)
 puts "after global route\n[corner_slacks]"
-
-# ----------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ----------------------------------------------------------------------------
-
-# Slew and capacitance get margins, since the first routed top had 486 pins
-# over the slew limit on long repair wires that the estimates had passed.
-# Setup is repaired on the worst paths only, and hold at the fast corner.
-# On the rerouted top (resistance-aware route) repair_design stopped in the
-# resizer's incremental reroute with GRT-0183, a heap underflow in the 3D
-# maze route that the router's maintainers track as a bug; the stage then
-# fails here, naming it, rather than going on without repair.
-if {[catch {
-    repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 60
-    repair_timing -hold -hold_margin 10 -allow_setup_violations
-} message]} {
-    puts "repair after global route stopped: $message"
-    exit 1
-}
-detailed_placement
-check_placement -verbose
-global_connect
-
-# The resizer reroutes the nets it changes incrementally, and that route is
-# not resistance-aware: on the first placement of the west-region FIFOs it
-# put tap_data's channel segments back on M3 and M5 (385 ps on one wire) and
-# took setup at SS from -33.4 to -239.4 ps. The repaired design is therefore
-# routed again in full.
-global_route_lifted [lifted_nets] {*}$route_args
-estimate_parasitics -global_routing
-puts "after repair and a second global route\n[corner_slacks]"
 
 # ----------------------------------------------------------------------------
 # Antennas
