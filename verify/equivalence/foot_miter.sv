@@ -17,8 +17,7 @@ module foot_miter (
     input  wire [3:0]   tap_write,
     input  wire [3:0]   tap_clear,
     input  wire [1:0]   tap_select,
-    input  wire [15:0]  tap_value,
-    input  wire         step_hold
+    input  wire [15:0]  tap_value
 );
 
     wire         reference_tile_rst_n;
@@ -33,7 +32,6 @@ module foot_miter (
     wire [3:0]   reference_tap_clear;
     wire [1:0]   reference_tap_select;
     wire [15:0]  reference_tap_data;
-    wire         reference_step;
 
     wire         candidate_tile_rst_n;
     wire [143:0] candidate_launch_data;
@@ -47,21 +45,19 @@ module foot_miter (
     wire [3:0]   candidate_tap_clear;
     wire [1:0]   candidate_tap_select;
     wire [15:0]  candidate_tap_data;
-    wire         candidate_step;
 
     reference_design reference (
         .clk (clk), .core_sync_rst_n (core_sync_rst_n), .row_data (row_data),
         .row_valid (row_valid), .mute (mute), .err_sign (err_sign), .err_valid (err_valid),
         .tile_enable (tile_enable), .adapt_enable (adapt_enable), .mu (mu),
         .tap_write (tap_write), .tap_clear (tap_clear), .tap_select (tap_select),
-        .tap_value (tap_value), .step_hold (step_hold),
+        .tap_value (tap_value),
         .tile_rst_n (reference_tile_rst_n), .launch_data (reference_launch_data),
         .launch_valid (reference_launch_valid), .repeat_err_sign (reference_err_sign),
         .repeat_err_valid (reference_err_valid), .cfg_enable (reference_enable),
         .cfg_adapt (reference_adapt), .cfg_mu (reference_mu),
         .cfg_tap_write (reference_tap_write), .cfg_tap_clear (reference_tap_clear),
-        .cfg_tap_select (reference_tap_select), .cfg_tap_data (reference_tap_data),
-        .cfg_step (reference_step)
+        .cfg_tap_select (reference_tap_select), .cfg_tap_data (reference_tap_data)
     );
 
     candidate_design candidate (
@@ -69,14 +65,13 @@ module foot_miter (
         .row_valid (row_valid), .mute (mute), .err_sign (err_sign), .err_valid (err_valid),
         .tile_enable (tile_enable), .adapt_enable (adapt_enable), .mu (mu),
         .tap_write (tap_write), .tap_clear (tap_clear), .tap_select (tap_select),
-        .tap_value (tap_value), .step_hold (step_hold),
+        .tap_value (tap_value),
         .tile_rst_n (candidate_tile_rst_n), .launch_data (candidate_launch_data),
         .launch_valid (candidate_launch_valid), .repeat_err_sign (candidate_err_sign),
         .repeat_err_valid (candidate_err_valid), .cfg_enable (candidate_enable),
         .cfg_adapt (candidate_adapt), .cfg_mu (candidate_mu),
         .cfg_tap_write (candidate_tap_write), .cfg_tap_clear (candidate_tap_clear),
-        .cfg_tap_select (candidate_tap_select), .cfg_tap_data (candidate_tap_data),
-        .cfg_step (candidate_step)
+        .cfg_tap_select (candidate_tap_select), .cfg_tap_data (candidate_tap_data)
     );
 
     // ------------------------------------------------------------------------
@@ -117,10 +112,10 @@ module foot_miter (
         end
 
 `ifdef CURSOR_INPUTS
-        // Foot 0 has no mute and no step, and every other input but the
-        // control-side enables and step size comes from a register that the
-        // core reset clears in step with the foot's own reset register.
-        assume (!mute && !step_hold);
+        // Foot 0 has no mute, and every other input but the control-side
+        // enables and step size comes from a register that the core reset
+        // clears in step with the foot's own reset register.
+        assume (!mute);
         if (!sync_2 && !sync_3) begin
             assume (row_data == 144'd0 && !row_valid);
             assume (err_sign == 24'd0 && !err_valid);
@@ -149,7 +144,7 @@ module foot_miter (
                 assert (reference_launch_data == 144'd0 && !reference_launch_valid);
                 assert (reference_err_sign == 24'd0 && !reference_err_valid);
                 assert (reference_enable == 4'd0 && reference_adapt == 4'd0 && reference_mu == 3'd0);
-                assert (reference_tap_write == 4'd0 && reference_tap_clear == 4'd0 && !reference_step);
+                assert (reference_tap_write == 4'd0 && reference_tap_clear == 4'd0);
                 assert (reference_tap_select == 2'd0 && reference_tap_data == 16'd0);
             end
             if (first_cycle || later_cycle) begin
@@ -159,7 +154,6 @@ module foot_miter (
                 assert (reference_err_valid == candidate_err_valid);
                 assert (reference_tap_write == candidate_tap_write);
                 assert (reference_tap_clear == candidate_tap_clear);
-                assert (reference_step == candidate_step);
                 if (reference_tap_write != 4'd0) begin
                     assert (reference_tap_select == candidate_tap_select);
                     assert (reference_tap_data == candidate_tap_data);
