@@ -24,6 +24,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "non-default rule taken off $ndr_nets clock nets"
 
+# The clock stage's last cells stand without the padding that every
+# stage's legalization applies (2,901 failed the padding check on build
+# ffe_top_m), and the repair below used to legalize them.
+detailed_placement
+check_placement -verbose
+
 # Global routing may finish with congestion, so that the detailed router's
 # markers are the measure of what is left.
 pin_access

@@ -96,17 +96,18 @@ scripts below confirm them.
 Open, in the order they come next:
 
 - The detailed route, ECO stage, final database and sign-off of the RTL
-  of commit 132bddc on the current flow (build `ffe_top_m`, clock stage
+  of commit 132bddc on the current flow (build `ffe_top_m`, global route
   done). Its global route stage met GRT-0183 (a heap underflow in the
   router's 3D maze route) in the resizer's incremental reroute on three
-  runs, each on a net that the repair had just made; the stage now goes on
-  without the rest of that repair, and the ECO stage repairs the routed
-  top (runs/top_lane_route.rst). What triggers the tool's failure was not
-  found.
+  runs, each on a net that the repair had just made, so the stage now
+  routes once without repair (`GRT_REPAIR=1` restores it) and the ECO
+  stage repairs the routed top (runs/top_lane_route.rst). What triggers
+  the tool's failure was not found.
 - Router markers: the route of build `ffe_top_l` ended at its bound with 4
   markers, 3 in the north band where the running sum turns from tile 3
   to tile 4 over the core-side register file's densest cells, and 1 at
-  tile 7's west edge (runs/top_lane_route.rst).
+  tile 7's west edge. A 10 um strip kept free of cells there left 571
+  cells that legalization could not place (runs/top_lane_route.rst).
 - Setup at SS: -114.1 ps on build `ffe_top_j`, behind the decode of
   `pair_count` and a wire across the array to the feet's `cfg_step`, and
   tap data on M3; the RTL of commit 132bddc and the band-to-band nets on
