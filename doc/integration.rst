@@ -399,35 +399,33 @@ corners.
 
 The top's misses stand in the pending list of its sign-off configuration
 (``signoff/pending``). Its rows are listed in the following table. The
-figures come from the top on the retimed RTL after its first ECO run
-(run record "top on the retimed RTL"), except the routing row, which
-comes from the later route with the array's edge ties at their pins, not
-yet through the ECO stage (run record "top route, markers at the array
-edge").
+figures come from the top taken through its ECO stage to GDS with C3's
+foot under its column (run record "top ECO on build j, C3's foot and
+lane"), except where the row names the later floorplan. The flat
+clock-tree measurement passes on that top.
 
 .. table:: Table 10.1 Open items
 
    ======================  ==============================================================
    Row                     Figure
    ======================  ==============================================================
-   ``ffe_top:slack``       setup -152.0 ps at SS (190 of 17,216 endpoints), from the
-                           register file's requests on ``ctrl_clk`` to the feet, passing
-                           at TT and FF; hold -39.9 ps at FF (128 endpoints), FIFO 2's
-                           write data
-   ``ffe_top:clocks``      clock-pin slew 66.5 ps at TT on 4 of 3,438 pins, against 60
+   ``ffe_top:slack``       setup -114.1 ps at SS (346 of 17,216 endpoints), behind the
+                           decode of the register file's pairing counter and a wire
+                           across the array to the feet's ``cfg_step``, passing at TT and
+                           FF; hold passes
+   ``ffe_top:clocks``      clock-pin slew 64.95 ps at TT on 1 of 3,438 pins, against 60
                            ps; port skew passes
-   ``ffe_top:electrical``  330 pins over the 0.32 ns slew at SS (worst 0.874 ns), 182 at
-                           TT and 172 at FF, on wires that cross the tile array in its
+   ``ffe_top:electrical``  302 pins over the 0.32 ns slew at SS (worst 1.064 ns), 167 at
+                           TT and 161 at FF, on wires that cross the tile array in its
                            channels
-   ``ffe_top:routing``     the detailed route does not end on its own: 11 markers
-                           after 24 passes (its bound) on the latest route, all on
-                           tile 0's west edge
-   ``ffe_top:drc``         not run on this database
-   ``ffe_top:lvs``         not reached
+   ``ffe_top:routing``     the detailed route does not end on its own: 75 markers after
+                           the ECO stage's route on this build, 50 at tile 0's corner; 4
+                           after 24 passes on the later floorplan, none there
+   ``ffe_top:drc``         12 markers in five rules, all at tile 0's corner
+   ``ffe_top:lvs``         not run
    ``ffe_top:record``      no recorded figures, since the sign-off ran in parts
-   ``clock_tree``          skew 111.3 ps at SS against 100, top share 359.1 ps against
-                           350
-   ``flat_timing``         setup -152.0 ps at SS (193 endpoints), hold -39.9 ps at FF
+   ``flat_timing``         setup -114.1 ps at SS (350 endpoints), hold -1.5 ps at FF (7
+                           endpoints)
    ======================  ==============================================================
 
 A tile whose pins face a column channel away from the bands drives its

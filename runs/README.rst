@@ -75,6 +75,7 @@ runs with a tree. The DRC column counts the router's markers.
    top lane, route               f28a3fc  route         \-         \-          \-       0         4       24 passes (bound); none at corner
    top flags, placement          d48124a  placement     -4.3       -14         +38.8    \-        \-      registered flags, RTL 132bddc
    top flags, clock tree         d48124a  clock tree    -14.2      \-          +10.0    \-        \-      1,133 hold buffers
+   top flags, global route       45ba25e  global route  -31.7      \-          -1.2     0         \-      no repair (GRT-0183)
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,

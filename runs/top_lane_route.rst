@@ -42,6 +42,8 @@ slack,clocks,electrical``, ``build/signoff/ffe_top_j_parts``):
    Slew (electrical)           302 pins at SS (worst 1.064 ns),  330 pins at SS (worst 0.874 ns)
                                167 at TT, 161 at FF
    Router markers              75 (ECO route at its bound)       257
+   DRC (sign-off)              12 markers in 5 rules, all at     not run
+                               tile 0's corner
    ``scripts/clock_tree.sh``   PASS: skew 92.9, 77.0 and 92.9    FAIL: skew 111.3 ps at SS
                                ps at SS, TT and FF, latest
                                500.1 ps, top share up to 321.2
@@ -51,6 +53,16 @@ slack,clocks,electrical``, ``build/signoff/ffe_top_j_parts``):
                                tile 2 to tile 3's running sum)
    Layout checks, scan shift   PASS (SLVT 21.31%), PASS          PASS, PASS
    ==========================  ================================  ================================
+
+Sign-off's DRC ran on the GDS of this build (``--only drc``, six jobs,
+66 minutes, on the 505 windows of the die's 2,523 that the command draws).
+It judged 12 markers in five rules, all within 0.6 um of x 206.4 to 206.9
+um and y 33.2 to 35.4 um, the corner of the array's keep-out by tile 0
+where the route's markers stood: M4.S.1 (6), M4.S.2 (2), V3.S.1 (1),
+V3.S.2 (2) and V5.S.1-2-3 (1). The other 915,896 markers lie in 18 rules
+that the kit's stock blocks break too, which the command does not judge,
+and the FIFO macros have no layout and are taken as their LEF pins. LVS was
+not run.
 
 The setup misses fall in four groups, read from sign-off's endpoints and an
 STA session on the same database:
@@ -173,3 +185,45 @@ um, and the clock stage read -136.2 ps from ``core_rst_n`` to
 register now join FIFO1's channel (commit d48124a), and the floorplan check
 fails a sample register east of FIFO1's stack (134 on that placement, none
 on ffe_top_l's).
+
+Placement of the flags RTL again (build ffe_top_m)
+--------------------------------------------------
+
+With the sample register in FIFO1's channel, the placement of the RTL of
+commit 132bddc reads -4.3 ps at SS (TNS -13.6 ps) and the clock stage
+-14.2 ps at SS (``dec_valid``) and +10.0 ps at FF with 1,133 hold buffers,
+against -47.1, -47.0 and +10.0 ps on build ffe_top_l.
+
+Its global route stage stopped three times in the repair between its two
+full routes, with GRT-0183 (a heap underflow in the router's 3D maze
+route) in the resizer's incremental reroute, each time on a net that the
+repair had just made (``net7179``, ``net7135``, ``net7154``): with the
+band-to-band nets lifted in the first route, with repair kept off them, and
+with them lifted in the second route only. Two ways on were tried and
+failed: repeating the repair on placement estimates, which need no reroute,
+inserted 10,419 hold buffers against the tiles' sum inputs (-38.7 ps at
+``u_tile_10/sum_in_data[262]``) and stopped at the resizer's buffer limit
+(RSZ-0060), and going on after the error stopped the second full route with
+GRT-0171. What in this netlist triggers the router's failure was not found.
+The stage now makes one full route with the band-to-band nets lifted and no
+repair (commit c119784, ``GRT_REPAIR=1`` restores the repair), and the ECO
+stage repairs the routed top. Without the repair, which had legalized them,
+2,901 of the clock stage's cells failed the padding check, so the stage
+first legalizes (commit 45ba25e). On ffe_top_m it then ends without
+overflow (8.26% usage) at -31.7 ps at SS (``u_search/strong_tile[4]`` to
+``u_core_regs/tap_clear[2]``, within the north band) and -1.2 ps of hold at
+FF. The detailed route of this build has not run.
+
+A strip in the north band
+-------------------------
+
+Three of ffe_top_l's four markers stood where the running sum turns from
+tile 3 to tile 4 over the register files. A trial (build ``ffe_top_n``, not
+committed) kept the north band's lowest 10 um over C3 and C2 free of cells
+(the north region without that strip during global placement, and a
+placement blockage over it after), with the north clock spine one row above
+it. Legalization then failed on 571 cells of the register files and the
+search controller, which had to move more than the 27 um that it allows, so
+the strip was dropped. A lower strip, or the turn's wires kept off M2 and
+M3 there, are the next candidates.
+

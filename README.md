@@ -78,7 +78,8 @@ the run and the commit that made it.
 | Top slew (electrical) | 320 ps | 302 pins over at SS (worst 1.064 ns), 167 at TT, 161 at FF, on channel wires from the tiles' edge pins and one band-to-band net on M3; capacitance passes | same run |
 | Top clock-pin slew | 60 ps at TT | 64.95 ps on 1 of 3,438 pins (`u_core_regs/tap_snapshot[217]`); port skew passes | same run |
 | Top router markers | 0 | 4 after 24 passes (the stage's bound), none at tile 0's corner: 3 in the north band over the core-side register file, 1 at tile 7's west edge; on the earlier floorplan 11 after 24 passes and 75 after the ECO stage's route, most of them at tile 0's corner | runs/top_lane_route.rst (commit f28a3fc, build `ffe_top_l`; build `ffe_top_j`, commit 23adee8 and flow 6bb758b) |
-| Top global route | no overflow | no overflow, -15.3 ps at SS and +0.4 ps at FF after repair on build `ffe_top_l`; -9.5 ps and +6.3 ps with the band-to-band nets on M5 to M7 (trial build `ffe_top_lb`) | runs/top_lane_route.rst (commits f28a3fc and 1eed805) |
+| Top DRC | none | 12 markers in five rules (M4.S.1, M4.S.2, V3.S.1, V3.S.2, V5.S.1-2-3), all at tile 0's corner; LVS not run | sign-off `--only drc` on build `ffe_top_j` after its ECO stage (runs/top_lane_route.rst) |
+| Top global route | no overflow | no overflow: -15.3 ps at SS and +0.4 ps at FF after repair on build `ffe_top_l`; -9.5 ps and +6.3 ps with the band-to-band nets on M5 to M7 (trial build `ffe_top_lb`); -31.7 ps and -1.2 ps without repair on the RTL of commit 132bddc (build `ffe_top_m`) | runs/top_lane_route.rst (commits f28a3fc, 1eed805 and 45ba25e) |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
 | Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: build `ffe_top_j` after its ECO stage; tile: run 3, commit 1e5501c) |
@@ -115,10 +116,10 @@ Open, in the order they come next:
   reads -1.5 ps on 7 running-sum endpoints between tiles 2 and 3, where
   the tile model at sign-off reads +4.6 ps.
 - Clock-pin slew 64.95 ps at TT on one pin of build `ffe_top_j`.
-- Sign-off of the top: DRC and LVS were not run to their end on a route
-  without markers. The DRC deck runs at four 10 um windows a minute on
-  four jobs, about two hours for the top's 499 windows, and its run held
-  18 GB.
+- Sign-off of the top: DRC and LVS were not run on a route without
+  markers. On build `ffe_top_j`'s GDS sign-off's DRC judged 12 markers in
+  five rules, all at tile 0's corner where the route's markers stood (505
+  of 2,523 windows, 66 minutes on six jobs); LVS was not run.
 - Long wires across the tile array: channel nets from the tiles' edge pins
   drive up to about 250 um of wire, with up to 1.064 ns of slew at the
   band's first repeater against 320 (302 pins at SS on build `ffe_top_j`).
@@ -191,7 +192,9 @@ commit b8ea179, 19.1 minutes at commit e754792 with `NUM_CORES=4`
 beside a route, 17.5 minutes at commit f802cdc, 30.9 minutes at
 commit 4f6cb10 at the lowest priority beside a 12-thread ECO run, and
 19.9 minutes at commit dc63b76 at the lowest priority, beside a 14-thread
-route for most of it, and 17.9 minutes at commit 6bb758b (CI PASS each). It runs the reference model's tests, generates the bench
+route for most of it, 17.9 minutes at commit 6bb758b, and 20.6 minutes at commit c119784 at
+the lowest priority beside a six-job DRC run and a global route (CI PASS
+each). It runs the reference model's tests, generates the bench
 vectors from the model, and runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the four-state reset
 check (`scripts/reset_check.sh`), the decision-to-update latency script
