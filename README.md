@@ -53,7 +53,10 @@ registers the pairing and mute decodes and holds the step registers in the
 register file (commit 132bddc, proven equivalent by induction), and the
 sample register stays in FIFO1's channel (commit d48124a). On that RTL
 (build `ffe_top_m`) placement reads -4.3 ps and the clock stage -14.2 ps
-at SS and +10.0 ps at FF, and it has not been routed in detail yet. The
+at SS and +10.0 ps at FF, and the global route ends without overflow at
+-31.7 ps at SS without the stage's repair, which the router's GRT-0183
+stops on this netlist; it has not been routed in detail yet. Sign-off's
+DRC on `ffe_top_j`'s GDS judged 12 markers, all at tile 0's corner. The
 tile passes signoff's release bars (`make release-tile`,
 runs/tile_release_bars.rst).
 
