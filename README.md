@@ -195,9 +195,9 @@ commit b8ea179, 19.1 minutes at commit e754792 with `NUM_CORES=4`
 beside a route, 17.5 minutes at commit f802cdc, 30.9 minutes at
 commit 4f6cb10 at the lowest priority beside a 12-thread ECO run, and
 19.9 minutes at commit dc63b76 at the lowest priority, beside a 14-thread
-route for most of it, 17.9 minutes at commit 6bb758b, and 20.6 minutes at commit c119784 at
-the lowest priority beside a six-job DRC run and a global route (CI PASS
-each). It runs the reference model's tests, generates the bench
+route for most of it, 17.9 minutes at commit 6bb758b, 20.6 minutes at commit c119784 at the
+lowest priority beside a six-job DRC run and a global route, and 21.0
+minutes at commit d95835f (CI PASS each). It runs the reference model's tests, generates the bench
 vectors from the model, and runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the four-state reset
 check (`scripts/reset_check.sh`), the decision-to-update latency script
