@@ -274,23 +274,36 @@ if {[llength $tiles] != 16 || [llength $chain] != 16} {
     set keepout [expr {round(2.16 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     set lane    [expr {round(12.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     set lowest_macro ""
+    set fifo1_x ""
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
         set box [$inst getBBox]
         if {$lowest_macro eq "" || [$box yMin] < $lowest_macro} { set lowest_macro [$box yMin] }
+        if {[string match u_fifo_1/* [$inst getName]]} { set fifo1_x [$box xMax] }
         if {[string match u_fifo_3/* [$inst getName]] && [$box xMax] > $array_left - $keepout - $lane} {
             fail "FIFO macro [$inst getName] ends [format %.2f [um [expr {$array_left - $keepout - [$box xMax]}]]] um from the keep-out, under 12"
         }
     }
 
     # Foot registers: C3's west of the array under FIFO3's stack, the others
-    # in the south band
+    # in the south band. Sample registers on the sample pins' side of
+    # FIFO1's stack.
     set foot_registers 0
+    set sample_registers 0
     foreach inst [$block getInsts] {
-        if {![regexp {^u_foot_([0-3])/} [$inst getName] -> foot]} continue
+        set name [$inst getName]
+        set sample [regexp {^sample_(data|valid)} $name]
+        if {!$sample && ![regexp {^u_foot_([0-3])/} $name -> foot]} continue
         if {![[$inst getMaster] isSequential] || ![$inst isPlaced]} continue
-        incr foot_registers
         set box [$inst getBBox]
+        if {$sample} {
+            incr sample_registers
+            if {$fifo1_x ne "" && [$box xMin] > $fifo1_x} {
+                fail "register $name at [format {%.1f %.1f} [um [$box xMin]] [um [$box yMin]]] is east of FIFO1's stack"
+            }
+            continue
+        }
+        incr foot_registers
         if {$foot == 3} {
             if {[$box xMax] > $array_left || ($lowest_macro ne "" && [$box yMax] > $lowest_macro)} {
                 fail "register [$inst getName] at [format {%.1f %.1f} [um [$box xMin]] [um [$box yMin]]] is not under FIFO3's stack west of the array"
@@ -300,23 +313,6 @@ if {[llength $tiles] != 16 || [llength $chain] != 16} {
         }
     }
     puts "foot registers placed: $foot_registers"
-
-    # Sample register on the sample pins' side of FIFO1's stack
-    set fifo1_x ""
-    foreach inst [$block getInsts] {
-        if {[string match u_fifo_1/* [$inst getName]] && [[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-            set fifo1_x [[$inst getBBox] xMax]
-        }
-    }
-    set sample_registers 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^sample_(data|valid)} [$inst getName]]} continue
-        if {![[$inst getMaster] isSequential] || ![$inst isPlaced]} continue
-        incr sample_registers
-        if {$fifo1_x ne "" && [[$inst getBBox] xMin] > $fifo1_x} {
-            fail "register [$inst getName] at [format {%.1f %.1f} [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]]] is east of FIFO1's stack"
-        }
-    }
     puts "sample registers placed: $sample_registers"
 }
 
