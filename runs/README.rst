@@ -97,6 +97,7 @@ routability-driven top after its first ECO run) and
 ``ffe_top_retimed_routed.png`` (the retimed RTL after its first ECO
 run), ``ffe_top_corner_routed.png`` (the route with the ties at their
 pins, before its ECO stage), ``ffe_top_eco_routed.png`` (the same build
-after its ECO stage) and ``ffe_top_j_corner.png`` (tile 0's lower left
-corner on that build's route). The sign-off figures that ``signoff run --record`` keeps are in
+after its ECO stage), ``ffe_top_j_corner.png`` (tile 0's lower left
+corner on that build's route), and ``ffe_top_lane_routed.png`` and
+``ffe_top_l_corner.png`` (the route with C3's foot west of the array). The sign-off figures that ``signoff run --record`` keeps are in
 ``signoff.csv``.

@@ -146,7 +146,11 @@ the file's nets on M2, and a short and a spacing marker of the file's nets
 with the supply on M4 and M3. This is where the running sum turns from tile
 3 to tile 4 over the file's densest cells (run record "top corner route").
 The fourth is a spacing marker of ``c2_row_data[15]`` against tile 7's own
-shapes at its west edge (x 322.07 um, y 63.36 um, M4). The ECO stage was
+shapes at its west edge (x 322.07 um, y 63.36 um, M4). The pictures are
+``runs/ffe_top_lane_routed.png`` (the whole route) and
+``runs/ffe_top_l_corner.png`` (the same corner as ffe_top_j's picture),
+both made by ``flow/ffe_top/image.tcl`` at stage ``5_2_route`` and reduced
+to 16 colours. The ECO stage was
 not run on this route, since the RTL had changed by then.
 
 Nets from band to band on the clock layers (commit 1eed805)

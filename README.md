@@ -81,12 +81,12 @@ the run and the commit that made it.
 | Top slew (electrical) | 320 ps | 302 pins over at SS (worst 1.064 ns), 167 at TT, 161 at FF, on channel wires from the tiles' edge pins and one band-to-band net on M3; capacitance passes | same run |
 | Top clock-pin slew | 60 ps at TT | 64.95 ps on 1 of 3,438 pins (`u_core_regs/tap_snapshot[217]`); port skew passes | same run |
 | Top router markers | 0 | 4 after 24 passes (the stage's bound), none at tile 0's corner: 3 in the north band over the core-side register file, 1 at tile 7's west edge; on the earlier floorplan 11 after 24 passes and 75 after the ECO stage's route, most of them at tile 0's corner | runs/top_lane_route.rst (commit f28a3fc, build `ffe_top_l`; build `ffe_top_j`, commit 23adee8 and flow 6bb758b) |
-| Top DRC | none | 12 markers in five rules (M4.S.1, M4.S.2, V3.S.1, V3.S.2, V5.S.1-2-3), all at tile 0's corner; LVS not run | sign-off `--only drc` on build `ffe_top_j` after its ECO stage (runs/top_lane_route.rst) |
+| Top DRC | none | 12 markers in five rules (M4.S.1, M4.S.2, V3.S.1, V3.S.2, V5.S.1-2-3), all at tile 0's corner; LVS not run | sign-off `--only drc` on build `ffe_top_j` after its ECO stage (runs/top_lane_route.rst; RTL e4e42c3 and b8d6e50, flow 6bb758b) |
 | Top global route | no overflow | no overflow: -15.3 ps at SS and +0.4 ps at FF after repair on build `ffe_top_l`; -9.5 ps and +6.3 ps with the band-to-band nets on M5 to M7 (trial build `ffe_top_lb`); -31.7 ps and -1.2 ps without repair on the RTL of commit 132bddc (build `ffe_top_m`) | runs/top_lane_route.rst (commits f28a3fc, 1eed805 and 45ba25e) |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
-| Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: build `ffe_top_j` after its ECO stage; tile: run 3, commit 1e5501c) |
-| Insertion 595 ps, skew 100 ps | | CLOCK TREE PASS: latest 500.1 ps; skew 92.9 ps at SS, 77.0 at TT, 92.9 at FF; top share to tile pins up to 321.2 ps against 350 (tile 3) | `scripts/clock_tree.sh` on build `ffe_top_j` after its ECO stage |
+| Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: build `ffe_top_j` after its ECO stage, flow 6bb758b; tile: run 3, commit 1e5501c) |
+| Insertion 595 ps, skew 100 ps | | CLOCK TREE PASS: latest 500.1 ps; skew 92.9 ps at SS, 77.0 at TT, 92.9 at FF; top share to tile pins up to 321.2 ps against 350 (tile 3) | `scripts/clock_tree.sh` on build `ffe_top_j` after its ECO stage (flow 6bb758b, runs/top_lane_route.rst) |
 | Flat setup and hold | met | -114.1 ps at SS (350 endpoints), hold -1.5 ps at FF (7 endpoints, tile 2 to tile 3's running sum) | `scripts/flat_timing.sh` on the same database |
 | Top SLVT share | at most 32% | 21.31% of the top's own cells | `scripts/layout_checks.sh top` on the same database |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst, commit 89cfd3d |
