@@ -26,7 +26,16 @@
 # moved to the nearest edge outside it.
 
 set zone_sinks    240
-set zone_span_um  150.0
+# Zones span at most 100 um. With the sample registers beside their pins
+# along the west edge (flow/ffe_top/place.tcl), zones of 150 um made two
+# strips of them 137 um long, whose trees came 48 to 52 ps after the
+# target, and balancing, which only adds delay, stopped at 58.5 ps of
+# spread (build ffe_top_u). Spans of 75 and 100 um both balanced to 386.2
+# to 420.5 ps of group means and read -8.7 and -8.1 ps at SS after the
+# stage's repair; 100 um needed 463 delay buffers against 678 (builds
+# ffe_top_u75 and ffe_top_u100). ZONE_SPAN sets another span.
+set zone_span_um  100.0
+if {[info exists ::env(ZONE_SPAN)] && $::env(ZONE_SPAN) ne ""} { set zone_span_um $::env(ZONE_SPAN) }
 set trunk_buffer  BUFx24_ASAP7_75t_SL
 set spine_pitch_um 110.0
 set tap_buffer    BUFx16f_ASAP7_75t_SL

@@ -53,10 +53,43 @@ puts [format "clk: %d registers, %d tiles, %d FIFO macros" \
 # Taps
 # ----------------------------------------------------------------------------
 
+# Zones never mix the bands and regions around the tile array. Split by
+# span alone, a zone of 150 um could hold registers on both sides of a
+# band's edge: on build ffe_top_s (placement padded by three sites) one zone
+# held eight of FIFO 2's read registers in the west region and three of the
+# core-side register file's in the north band 140 um above them, the clock
+# tree builder gave the three a copy of the zone's tap fed over 250 um from
+# the south spine, and they came 100 ps ahead of their zone (setup -63.8 ps
+# at SS after the stage's repair, on u_core_regs/tap_clear[1]). Registers
+# above the array go to the north band, below it to the south band, and the
+# rest to the west or east region.
+lassign [array_box] array_x0 array_y0 array_x1 array_y1
+set sides [dict create]
+foreach sink $sinks {
+    lassign $sink x y
+    if {$y >= $array_y1} {
+        set side north
+    } elseif {$y <= $array_y0} {
+        set side south
+    } elseif {$x <= $array_x0} {
+        set side west
+    } elseif {$x >= $array_x1} {
+        set side east
+    } else {
+        set side array
+    }
+    dict lappend sides $side $sink
+}
+set side_zones {}
+dict for {side side_sinks} $sides {
+    puts "clk: [llength $side_sinks] registers in the $side"
+    lappend side_zones {*}[zones $side_sinks $zone_sinks [expr {$zone_span_um * $dbu}]]
+}
+
 set groups {}
 set zone_nets {}
 set index 0
-foreach zone [zones $sinks $zone_sinks [expr {$zone_span_um * $dbu}]] {
+foreach zone $side_zones {
     lassign [centre $zone] x y
     set tap [clock_buffer clk_tap_$index $tap_buffer $x $y]
     set net [[$tap findITerm Y] getNet]

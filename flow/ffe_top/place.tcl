@@ -123,6 +123,54 @@ foreach bterm [$block getBTerms] {
 puts "port buffers moved to their pins: $moved"
 
 # ----------------------------------------------------------------------------
+# Sample registers beside their pins
+# ----------------------------------------------------------------------------
+
+# The sample ports' budget leaves about 520 ps at SS from the pin to the
+# register (320 ps of input delay in an 889 ps cycle), while the register's
+# outputs, to FIFO1's write data and the cursor cluster's live rows, have
+# the whole cycle. Global placement put each sample register where its
+# outputs pulled it in FIFO1's channel: padded by three sites, it left
+# sample_data[142] at y 82 um, 195 um below its pin, and the clock stage
+# read -55.6 ps at SS on that port (build ffe_top_t). Each sample port's
+# register, with the single-fanout gates between it and the port buffer,
+# goes 8 um inside its pin, where legalization finds them room in the
+# channel's rows.
+set sample_cells 0
+set sample_ports 0
+foreach bterm [$block getBTerms] {
+    if {![string match smp_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set net [$bterm getNet]
+    set cells {}
+    set register ""
+    for {set depth 0} {$depth < 6 && $net ne "NULL" && $register eq ""} {incr depth} {
+        set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $sinks] != 1} break
+        set inst [[lindex $sinks 0] getInst]
+        if {[[$inst getMaster] isBlock]} break
+        set net "NULL"
+        if {[[$inst getMaster] isSequential]} {
+            set register $inst
+        } else {
+            if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} { lappend cells $inst }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+            }
+        }
+    }
+    if {$register eq "" || ![string match sample_* [$register getName]]} continue
+    lappend cells $register
+    foreach inst $cells {
+        $inst setLocation [expr {[$die xMin] + 8 * $dbu}] [$pin yMin]
+    }
+    incr sample_cells [llength $cells]
+    incr sample_ports
+}
+if {!$sample_ports} { error "sample registers: no sample port leads to a sample register" }
+puts "sample registers beside their pins: $sample_ports ports, $sample_cells cells"
+
+# ----------------------------------------------------------------------------
 # Core reset gate beside dec_valid
 # ----------------------------------------------------------------------------
 
