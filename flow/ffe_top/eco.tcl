@@ -5,12 +5,31 @@
 
 source flow/ffe_top/load.tcl
 
-load_top_stage_corners 5_2_route
+# The stage repairs the detailed route (5_2_route) into 5_3_eco. ECO_SOURCE
+# and ECO_TARGET run it again on its own result (make top-eco2: 5_3_eco
+# into 5_4_eco), on that result's extraction.
+set source_stage 5_2_route
+set target_stage 5_3_eco
+if {[info exists ::env(ECO_SOURCE)] && $::env(ECO_SOURCE) ne ""} { set source_stage $::env(ECO_SOURCE) }
+if {[info exists ::env(ECO_TARGET)] && $::env(ECO_TARGET) ne ""} { set target_stage $::env(ECO_TARGET) }
+if {$source_stage eq $target_stage} { error "ECO stage: source and target are both $source_stage" }
+load_top_stage_corners $source_stage
 
 set_top_routing_layers
 
+# Nets that the stage creates or changes are timed on placement estimates
+# until its route. With the kit's average signal wire (0.0323 kohm/um,
+# 0.173 fF/um), the worst data paths of build ffe_top_m's routed top (736
+# paths, scripts/wire_rc_calibration.tcl) ran a mean of 32.6 ps slower on
+# its extraction than on the estimate (median 34.9 ps, 90th percentile
+# 67.2 ps), and this stage, whose repair met +5.2 ps at SS before its
+# route, read -51.6 ps after it. A wire of 0.055 kohm/um and 0.190 fF/um
+# took the mean difference to 1.0 ps (median 0.0, 10th and 90th
+# percentiles -19.3 and 27.9 ps), so the stage estimates with it.
+set_wire_rc -signal -resistance 0.055 -capacitance 0.190
+
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/$source_stage.spef
 }
 puts "routed, extracted\n[corner_slacks]"
 
@@ -202,17 +221,21 @@ if {[info exists ::env(ECO_DRIVE)] && $::env(ECO_DRIVE)} {
     puts "nets estimated after sizing the array drivers: [estimate_changed_nets $before]"
     # They will be routed on M5 to M7, so their estimate takes M5's
     # resistance and capacitance, the highest of the three, in place of
-    # the platform's signal average (32 ohm/um).
+    # the stage's signal wire (set above).
     set_wire_rc -signal -layer M5
     foreach net $driven { est::estimate_parasitic_net [get_nets [$net getName]] }
     set_kit_rc
+    set_wire_rc -signal -resistance 0.055 -capacitance 0.190
 }
 set_dont_touch $through
 puts "nets over the array kept from repair: [llength $through]"
 set mid [footprint_pins]
 repair_design -slew_margin 20 -cap_margin 10
 puts "nets estimated after the slew repair: [estimate_changed_nets $mid]"
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
+# The margin covers most of the estimate's spread: on the calibration
+# above, three paths in four ran at most 9.5 ps slower routed than
+# estimated (25th percentile -4.9 ps).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 100
 set_tile_hold_margin
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 unset_dont_touch $through
@@ -286,7 +309,8 @@ set end_iter 12
 if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
     set end_iter $::env(ECO_ROUTE_END_ITER)
 }
-set route_args [list -output_drc $::env(BUILD_DIR)/reports/eco_drc.rpt -verbose 1 -droute_end_iter $end_iter]
+set drc_report [expr {$target_stage eq "5_3_eco" ? "eco_drc.rpt" : "${target_stage}_drc.rpt"}]
+set route_args [list -output_drc $::env(BUILD_DIR)/reports/$drc_report -verbose 1 -droute_end_iter $end_iter]
 proc unroute_around {name reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -329,4 +353,4 @@ for {set attempt 0} {1} {incr attempt} {
 
 place_fill
 
-save_stage 5_3_eco
+save_stage $target_stage
