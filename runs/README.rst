@@ -79,6 +79,13 @@ runs with a tree. The DRC column counts the router's markers.
    top flags, route              845d766  route         -173.2     \-          -25.4    0         1       flow timer; 24 passes (bound)
    top flags, ECO stage          51bb440  sign-off      -51.6      -1,216      +1.0     0         52      parts; ECO route at its bound
    top drivers, global route     51bb440  global route  -29.0      \-          -2.2     0         \-      trial; 878 array drivers
+   top padded GP, placement      4c9c889  placement     -20.9      -21         +27.8    \-        \-      three sites in global placement
+   top padded GP, clock tree     4c9c889  clock tree    -63.8      \-          +8.7     \-        \-      a zone across two regions
+   top zones by side, clk tree   58abfdf  clock tree    -55.6      \-          +7.4     \-        \-      trial; sample port (150 um)
+   top sample regs, placement    58abfdf  placement     +0.4       0           +38.1    \-        \-      sample registers at pins
+   top zones 100 um, clock tree  58abfdf  clock tree    -8.1       \-          +8.1     \-        \-      1,814 hold buffers
+   top zones 100 um, global rte  58abfdf  global route  -28.6      \-          -13.0    0         \-      885 array drivers sized
+   top zones 100 um, route       58abfdf  route         -105.9     \-          -16.2    0         4       flow timer; 24 passes (bound)
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
@@ -89,7 +96,7 @@ Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
 ``top_padded_route.rst``, ``top_routability_route.rst``,
 ``top_retimed_route.rst``, ``top_corner_route.rst``,
 ``top_lane_route.rst``, ``top_drive_route.rst``,
-``tile_release_bars.rst``. Layout
+``top_zone_route.rst``, ``tile_release_bars.rst``. Layout
 pictures: ``ffe_tile_placed.png``,
 ``ffe_tile_routed.png``, ``ffe_top_placed.png``, ``ffe_top_routed.png``
 (the rerouted top), ``ffe_top_west_routed.png`` (the revised top's

@@ -49,11 +49,23 @@ register file where its cells fill 74% of the area. `scripts/flat_timing.sh`
 fails on the same setup and on 2,878 pins inside the tiles over their slew
 limit, which the top's sign-off, reading the tile's Liberty view, does not
 see; flat hold passes at +1.0 ps, and `scripts/clock_tree.sh` passes
-(skew 89.3 ps at SS, latest 498.5 ps) (runs/top_drive_route.rst). The global
-route stage now sizes the drivers of the nets over the array (commit
-51bb440), which repair had never sized; it has not been routed yet.
+(skew 89.3 ps at SS, latest 498.5 ps) (runs/top_drive_route.rst).
 Sign-off's DRC judges 10 markers and its LVS 8 shorts on it, all at
 the ECO route's markers.
+
+The next top, build `ffe_top_u100` (same RTL and floorplan; placement
+padded by three sites, the sample registers beside their pins, clock
+zones kept within one band or region and 100 um, the array's drivers
+sized before the global route: commits 8f41656, 51bb440 and 58abfdf),
+is routed: its detailed route ended at its bound of 24 passes with 4
+markers, none in the north band, all at tiles' west edges, and its
+extraction reads -105.9 ps at SS and -16.2 ps of hold at FF against
+-173.2 and -25.4 ps on `ffe_top_m`. Its ECO stage, estimating changed
+nets with a wire calibrated on `ffe_top_m`'s routed top (commit
+58d533d), repaired to +6.2 ps and +10.0 ps before its route; the route
+stopped twice on a pin without an access point (DRT-1231) and was
+running again at the time of this commit (runs/top_zone_route.rst). No
+sign-off check has run on it.
 The tile passes signoff's release bars (`make release-tile`,
 runs/tile_release_bars.rst).
 
@@ -77,10 +89,10 @@ the run and the commit that made it.
 | Top hold slack | met | passes at every corner (build j: +4.6 ps at FF) | same run |
 | Top slew (electrical) | 320 ps | 443 pins over at SS (worst 0.812 ns), 147 at TT, 139 at FF, on wires over the tile array (267 behind an unsized INVx1 or INVx2); 1 pin over its capacitance limit (94.8 fF against 92.16) | same run |
 | Top clock-pin slew | 60 ps at TT | 65.23 ps on 4 of 3,441 pins (`u_foot_1/launch_data[0]`); port skew passes | same run |
-| Top router markers | 0 | 1 after 24 passes (the stage's bound; M4 spacing at tile 8's edge); 52 after the ECO stage's 12 (its bound), 45 in one spot of the core-side register file | build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
+| Top router markers | 0 | 1 after 24 passes (the stage's bound; M4 spacing at tile 8's edge); 52 after the ECO stage's 12 (its bound), 45 in one spot of the core-side register file; build `ffe_top_u100`'s detailed route: 4 after 24 passes (its bound), all at tiles' west edges, none in the north band | build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440); build `ffe_top_u100` before its ECO stage (runs/top_zone_route.rst; flow 58abfdf) |
 | Top DRC | none | 10 markers in two rules (M4.AUX.3 4, M4.S.2 6), all at the ECO route's markers (the north band's spot and tile 8's corner); build j: 12 at tile 0's corner | sign-off `--only drc` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440), 505 of 2,523 windows, 82 minutes on six jobs |
 | Top LVS | clean | 8 shorts, each at one of the ECO route's short markers; opens, ports and the GDS's wires pass | sign-off `--only lvs` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
-| Top global route | no overflow | no overflow: -15.3 ps at SS and +0.4 ps at FF after repair on build `ffe_top_l`; -9.5 ps and +6.3 ps with the band-to-band nets on M5 to M7 (trial build `ffe_top_lb`); -31.7 ps and -1.2 ps without repair on the RTL of commit 132bddc (build `ffe_top_m`); -29.0 ps and -2.2 ps with the drivers of the nets over the array sized (trial build `ffe_top_o`, commit 51bb440) | runs/top_lane_route.rst (commits f28a3fc, 1eed805 and 45ba25e) |
+| Top global route | no overflow | no overflow: -15.3 ps at SS and +0.4 ps at FF after repair on build `ffe_top_l`; -9.5 ps and +6.3 ps with the band-to-band nets on M5 to M7 (trial build `ffe_top_lb`); -31.7 ps and -1.2 ps without repair on the RTL of commit 132bddc (build `ffe_top_m`); -29.0 ps and -2.2 ps with the drivers of the nets over the array sized (trial build `ffe_top_o`, commit 51bb440); -28.6 ps and -13.0 ps on the padded placement with the clock zones by side (build `ffe_top_u100`, commit 58abfdf) | runs/top_lane_route.rst (commits f28a3fc, 1eed805 and 45ba25e); runs/top_zone_route.rst |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
 | Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440); tile: run 3, commit 1e5501c) |
@@ -97,31 +109,36 @@ scripts below confirm them.
 
 Open, in the order they come next:
 
-- The route of the sized drivers (commit 51bb440): its global route
-  (trial build `ffe_top_o`, on build `ffe_top_m`'s clock-tree database)
-  ends without overflow at -29.0 ps at SS, with 127 top-level pins over
-  the slew limit against 197; detailed route, ECO stage and sign-off not
-  run. The tiles' output drivers, specified at a 5 fF load, still drive
-  their channel wires unhelped (12 of build `ffe_top_m`'s slew pins).
-- Router markers: the ECO route of build `ffe_top_m` ended at its bound
-  with 52 markers, 45 of them in one spot of the core-side register file
-  (x 340.6 to 353.8 um, y 267.0 to 269.3 um) whose cells fill 74% of the
-  area (69% already after placement), and 5 at tile 8's lower left corner;
-  build `ffe_top_l`'s three north-band markers stood at the same place. A 10 um strip
-  kept free of cells left 571 cells that legalization could not place
-  (runs/top_lane_route.rst).
+- The ECO stage of build `ffe_top_u100` (runs/top_zone_route.rst): its
+  route stops at the start of its third pass on a scan input pin without
+  an access point (DRT-1231; `tap_clear[8]`'s SE, then
+  `launch_data[59]`'s SI), although the router's pin access finds one for
+  every pin before the pass, and each retry routes the die again from its
+  first pass (about 50 minutes). What makes the router drop the access
+  point is not known. Then the final database, sign-off in parts, DRC,
+  LVS and the flat scripts of that build.
+- Router markers: the detailed route of build `ffe_top_u100` ends at its
+  bound with 4 markers, each between a top-level wire and a tile's own
+  obstruction at the tile's west edge (tiles 4, 7 and 8; M2, M4 and M6),
+  where the tile's obstruction covers M1 to M6 up to its edge beside 235
+  M4 pins at 0.19 to 0.24 um pitch. The north band's spot over the
+  core-side register file, where build `ffe_top_m`'s ECO route left 45 of
+  its 52 markers, has none after the padded placement. The tiles' output
+  drivers, specified at a 5 fF load, still drive their channel wires
+  unhelped (12 of build `ffe_top_m`'s slew pins).
 - Setup at SS: -51.6 ps on build `ffe_top_m`, within the north band, from
   the search controller's slot registers to the offsets, with the capture
-  clock 70 ps ahead of the launch clock (runs/top_drive_route.rst).
+  clock 70 ps ahead of the launch clock (runs/top_drive_route.rst). The
+  same class leads build `ffe_top_u100`'s global route (-28.6 ps, capture
+  clock 63 ps ahead). On `ffe_top_m`'s routed top these paths ran 55 to
+  70 ps slower on the extraction than on placement estimates, and the ECO
+  stage now estimates with a calibrated wire (commit 58d533d); its result
+  on a route is not yet known.
 - Clock-pin slew 65.23 ps at TT on four pins of build `ffe_top_m`.
 - Sign-off of the top: on build `ffe_top_m`, DRC judges 10 markers and
   LVS 8 shorts, each at one of its ECO route's markers (the north band's
   spot and tile 8's lower left corner); opens, ports and the GDS's wires
   pass.
-- Global placement now pads every cell by three sites a side (commit
-  8f41656), which took the north band's densest bin from 64.5% to 50.3%
-  cell area on build `ffe_top_m`'s scan database, at -20.9 ps on one
-  sample-port path after placement; not routed yet.
 - Slew at the tiles' input pins: the top's sign-off reads the tile's
   Liberty view, whose inputs carry no slew limit, and flat timing counts
   2,878 pins inside the tiles over their limit on build `ffe_top_m`; the
