@@ -86,6 +86,7 @@ runs with a tree. The DRC column counts the router's markers.
    top zones 100 um, clock tree  58abfdf  clock tree    -8.1       \-          +8.1     \-        \-      1,814 hold buffers
    top zones 100 um, global rte  58abfdf  global route  -28.6      \-          -13.0    0         \-      885 array drivers sized
    top zones 100 um, route       58abfdf  route         -105.9     \-          -16.2    0         4       flow timer; 24 passes (bound)
+   top zones 100 um, ECO stage   58d533d  ECO, routed   -42.0      \-          +1.3     0         2,319   two DRT-1231 restarts; bound
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,

@@ -76,14 +76,15 @@ Zones of at most 75 and 100 um were tried on that placement:
 
 .. table:: Table 1 Zone span at the clock stage
 
-   ==========  =====  =====  ======  ==============  ================  ===========
-   Span        Zones  Taps   Delay   Registers and   Setup after       Hold
-                             bufs    FIFO pins (ps)  repair (ps)       buffers
-   ==========  =====  =====  ======  ==============  ================  ===========
-   150 um      45     70     \-      stopped: groups spread 58.5 ps    \-
-   100 um      69     94     463     382.5 to 417.7  -8.1              1,814
-   75 um       89     114    678     384.5 to 417.7  -8.7              1,943
-   ==========  =====  =====  ======  ==============  ================  ===========
+   ======  =====  ====  =======  ================  ============  =======
+   Span    Zones  Taps  Delay    Registers and     Setup after   Hold
+                        buffers  FIFO pins (ps)    repair (ps)   buffers
+   ======  =====  ====  =======  ================  ============  =======
+   150 um  45     70    \-       stopped: groups   \-            \-
+                                 spread 58.5 ps
+   100 um  69     94    463      382.5 to 417.7    -8.1          1,814
+   75 um   89     114   678      384.5 to 417.7    -8.7          1,943
+   ======  =====  ====  =======  ================  ============  =======
 
 100 um is the default now (``ZONE_SPAN`` sets another). On build
 ffe_top_m the stage had read -14.2 ps with 1,133 hold buffers.
@@ -181,4 +182,39 @@ again from the first pass (26 minutes a pass over the die at this count),
 ``u_foot_3/launch_data[59]``'s SI pin after 22,990 and 2,316. The router's
 pin access had found an access point for every pin before each attempt
 (``#stdCellPinNoAp = 0``); both pins are scan inputs of flip-flops. The
-stage's third and last attempt started at 12:34 on the session's clock.
+third and last attempt passed its third pass, and ended at the stage's
+bound of 12 passes with 2,319 markers (24,676, 3,730, 3,102 and 2,362 in
+its first four passes, 2,321 in the fifth and sixth, and 2,320 to 2,319
+from the seventh on). The stage ran 3.0 hours in
+all at a peak of 40.1 GB.
+
+.. table:: Table 4 Markers of the ECO route (``scripts/marker_map.py``)
+
+   ====================================  =======
+   Where                                 Markers
+   ====================================  =======
+   north band                            1,535
+   south band                            316
+   east region                           260
+   west region                           107
+   over the array                        101
+   ====================================  =======
+
+By net, 1,232 are on the core-side register file's and 604 on the search
+controller's; by type, end-of-line keep-outs 699, shorts 692, spacing
+331, unfinished checks 258. The densest 10 um bins are in the north band
+at x 310 to 380 um, y 260 to 280 um (232 in x 320 to 330 um, y 260 to 270
+um), and one at tile 8's lower left corner (x 430 to 440 um, y 30 to 40
+um, 103). The detailed route before the stage had left none in the north
+band. Between them stand the stage's 721 hold buffers, 245 slew buffers
+and 439 resized cells, and the two retries, which unrouted the nets of
+every cell within 3 um of a changed cell (3,789 cells, 2,159 nets) and
+routed the die again; which of them filled the north band was not
+traced.
+
+The final database was built from it (``flow/ffe_top/final.tcl``, its own
+extraction): the flow's timer reads -42.0 ps at SS (``u_core_regs/
+pairing_flag`` to ``u_search/dwell[129]``) and +1.3 ps of hold at FF,
+against -51.6 and +1.0 ps on build ffe_top_m, on wires that still hold
+2,319 router markers. The result is not usable for sign-off, and no
+sign-off check has run on this build.

@@ -63,9 +63,12 @@ extraction reads -105.9 ps at SS and -16.2 ps of hold at FF against
 -173.2 and -25.4 ps on `ffe_top_m`. Its ECO stage, estimating changed
 nets with a wire calibrated on `ffe_top_m`'s routed top (commit
 58d533d), repaired to +6.2 ps and +10.0 ps before its route; the route
-stopped twice on a pin without an access point (DRT-1231) and was
-running again at the time of this commit (runs/top_zone_route.rst). No
-sign-off check has run on it.
+stopped twice on a pin without an access point (DRT-1231), routed the die
+again each time, and ended at its bound of 12 passes with 2,319 markers,
+1,535 of them in the north band (runs/top_zone_route.rst). The flow's
+timer reads -42.0 ps at SS and +1.3 ps of hold at FF on its final
+database's extraction, but with those markers the result is not usable
+for sign-off, and no sign-off check has run on the build.
 The tile passes signoff's release bars (`make release-tile`,
 runs/tile_release_bars.rst).
 
@@ -110,13 +113,18 @@ scripts below confirm them.
 Open, in the order they come next:
 
 - The ECO stage of build `ffe_top_u100` (runs/top_zone_route.rst): its
-  route stops at the start of its third pass on a scan input pin without
-  an access point (DRT-1231; `tap_clear[8]`'s SE, then
-  `launch_data[59]`'s SI), although the router's pin access finds one for
-  every pin before the pass, and each retry routes the die again from its
-  first pass (about 50 minutes). What makes the router drop the access
-  point is not known. Then the final database, sign-off in parts, DRC,
-  LVS and the flat scripts of that build.
+  route stopped at the start of its third pass on a scan input pin
+  without an access point (DRT-1231; `tap_clear[8]`'s SE, then
+  `launch_data[59]`'s SI), although the router's pin access found one for
+  every pin before each attempt, and each retry routed the die again from
+  its first pass (about 50 minutes). What makes the router drop the
+  access point is not known. Its third attempt ended at its bound with
+  2,319 markers, 1,535 in the north band at x 310 to 380 um, where the
+  detailed route before it had none; whether the stage's 721 hold
+  buffers and 245 slew buffers or the retries' wide unrouting filled the
+  band was not traced. Next: trace that, then rerun the stage on the
+  route of build `ffe_top_u100` (kept in the build folder), and sign off
+  its result in parts with DRC, LVS and the flat scripts.
 - Router markers: the detailed route of build `ffe_top_u100` ends at its
   bound with 4 markers, each between a top-level wire and a tile's own
   obstruction at the tile's west edge (tiles 4, 7 and 8; M2, M4 and M6),
