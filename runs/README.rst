@@ -111,5 +111,7 @@ pins, before its ECO stage), ``ffe_top_eco_routed.png`` (the same build
 after its ECO stage), ``ffe_top_j_corner.png`` (tile 0's lower left
 corner on that build's route), and ``ffe_top_lane_routed.png`` and
 ``ffe_top_l_corner.png`` (the route with C3's foot west of the array),
-and ``ffe_top_drive_routed.png`` (the flags RTL after its ECO stage). The sign-off figures that ``signoff run --record`` keeps are in
+``ffe_top_drive_routed.png`` (the flags RTL after its ECO stage), and
+``ffe_top_zone_routed.png`` (build ``ffe_top_u100``'s detailed route,
+before its ECO stage). The sign-off figures that ``signoff run --record`` keeps are in
 ``signoff.csv``.

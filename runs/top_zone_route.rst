@@ -127,7 +127,9 @@ tile on M1 to M6 from its west edge: ``c2_row_data[95]`` on M4 and
 ``c2_row_data[72]`` on M2 at tile 7 (x 322.1 um), ``offset[28]`` on M2
 at tile 4 (x 322.1 um) and a short of ``c1_row_data[88]`` on M6 at tile 8
 (x 435.55 um). The tile's west edge holds 235 M4 pins at a pitch of 0.19
-to 0.24 um.
+to 0.24 um. The route's picture is ``ffe_top_zone_routed.png``
+(``flow/ffe_top/image.tcl`` with ``IMAGE_STAGE=5_2_route``, reduced to 16
+colours).
 
 ECO wire (commit 58d533d)
 -------------------------
