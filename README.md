@@ -140,8 +140,11 @@ Open, in the order they come next:
   same class leads build `ffe_top_u100`'s global route (-28.6 ps, capture
   clock 63 ps ahead). On `ffe_top_m`'s routed top these paths ran 55 to
   70 ps slower on the extraction than on placement estimates, and the ECO
-  stage now estimates with a calibrated wire (commit 58d533d); its result
-  on a route is not yet known.
+  stage now estimates with a calibrated wire (commit 58d533d). Its one
+  run, on build `ffe_top_u100`, read -42.0 ps on the flow's timer
+  (`u_core_regs/pairing_flag` to `u_search/dwell[129]`) on a route left
+  with 2,319 markers, so the wire's effect on a clean route is not yet
+  known (runs/top_zone_route.rst).
 - Clock-pin slew 65.23 ps at TT on four pins of build `ffe_top_m`.
 - Sign-off of the top: on build `ffe_top_m`, DRC judges 10 markers and
   LVS 8 shorts, each at one of its ECO route's markers (the north band's
