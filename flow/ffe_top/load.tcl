@@ -49,24 +49,6 @@ proc set_grid_layer_rc {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# The technology LEF gives the cut layers no resistance, so extraction
-# left every via at 0 ohm, while the estimates of the earlier stages take
-# the platform's via values (setRC.tcl). On the bounded feet route the
-# flow read -57.5 ps of setup at SS where sign-off read -145.8 ps. Before
-# each extraction the cut layers take the platform's values, in ohms.
-proc set_cut_resistance {} {
-    global kit_dir
-    set text [read [open $kit_dir/setRC.tcl]]
-    set cuts [regexp -all -inline -line {^set_layer_rc -via (V[0-9]+) -resistance ([0-9.Ee+-]+)} $text]
-    if {[llength $cuts] < 24} { error "setRC.tcl: [expr {[llength $cuts] / 3}] via resistances, expected 8 or more" }
-    foreach {line cut kohm} $cuts {
-        set layer [[ord::get_db_tech] findLayer $cut]
-        if {$layer eq "NULL"} { error "setRC.tcl names $cut, which the technology does not have" }
-        $layer setResistance [expr {1000.0 * $kohm}]
-    }
-    puts "cut layers take the platform's resistance: [join [lmap {line cut kohm} $cuts { format {%s %.1f} $cut [expr {1000.0 * $kohm}] }] {, }] ohm"
-}
-
 # From the clock tree on, setup is repaired at the slow corner and hold at
 # the fast one. The FIFO macro's typical view serves both.
 proc load_top_stage_corners {name} {
