@@ -235,10 +235,14 @@ following table, with the minimum lengths of the specification, section 7.4.
                                        accesses are answered with SLVERR
                                        once the control side sees the core
                                        in reset.
-   ``ctrl_rst_n``  4 ``ctrl_clk``      Every AXI4-Lite ready and valid         Valids first sampled at the last
-                   cycles              output falls at once, and no transfer   reset edge M are taken at M + 3.
-                                       is accepted. The register file is in
-                                       reset from control cycle H + 1.
+   ``ctrl_rst_n``  4 ``ctrl_clk``      Every AXI4-Lite ready and valid         No ready is raised before control
+                   cycles              output falls at once, and no transfer   edge M + 2, where M is the first
+                                       is accepted. The register file is in    edge that samples ``ctrl_rst_n``
+                                       reset from control cycle H + 1.         high, so the first handshake is at
+                                       ``ctrl_rst_n`` is the AXI4-Lite         M + 3.
+                                       interface's ARESETn. The master must
+                                       be reset with it, and a response
+                                       pending when it falls is lost.
    ==============  ==================  ======================================  ======================================
 
 A core reset alone clears the datapath, the taps, offsets and delays, the

@@ -246,8 +246,8 @@ control edge from the core reset as it stood in core cycle 2H - 1. The
 control reset does not clear that register.
 
 A channel is idle when no ready, pipeline stage or response is pending. No
-ready is raised from a cycle in reset, so valids first sampled at the last
-reset edge M are taken at M + 3. A write's SLVERR decision for a core-side
+ready is raised before control edge M + 2, where M is the first edge that
+samples ``ctrl_rst_n`` high, so the first handshake is at M + 3. A write's SLVERR decision for a core-side
 register uses that register at H + 1, and a read's at H.
 
 7. Resets seen at the ports

@@ -199,6 +199,7 @@ history at n, stage 2 at n+2 and the accumulator at n+3.
 
 The update at edge n+1 happens when, at n, stage 2 is valid, the tile's
 enable and adaptation registers are both high and no flush is in progress.
+The update at edge n+1 uses the MU pin register at n.
 Stage 1 is valid when the error valid and the selected history valid are both
 high, so an update needs both a valid decision row and a valid rotator output
 built from five valid rows.
@@ -344,6 +345,8 @@ behind it can never see, so clusters Ck to C3 are muted for 256 cycles
 (63 + 2) + (63 + 2) + 2 rows, plus five rows to refill a window, which is 137
 cycles.
 
+A raise of DELAY3 has no pairing.
+
 A change is refused, leaving every register as it was and setting
 ``STATUS.REFUSED``, when a pairing is pending or when either depth it changes
 would leave 1 to 63.
@@ -395,11 +398,13 @@ The counter loads zero at edge n + 1 when, in cycle n, the tile is strong,
 its cluster is not searched, or the tile is moved, has its taps cleared (by a
 move, a step, a restart or TAP_CLEAR), takes a TAPi_t write, or takes an
 accepted OFFSETi write. A refused OFFSETi write and a DELAYk change do not
-restart it. A weak tile whose counter equals ``SEARCH_DWELL`` has expired.
+restart it. A weak tile of a searched cluster whose counter equals
+``SEARCH_DWELL`` has expired.
 
 In each cycle the controller takes at most one action, chosen in the order
 below. It takes none in a cycle in which the core acts on a software request
-(any core-side write, refused or not). Strength is judged on the rounded
+(any core-side write, refused or not). A write answered with SLVERR never
+reaches the core. Strength is judged on the rounded
 coefficient before saturation, which gives the same result for every
 threshold. The cursor cluster has no visited set.
 
@@ -428,7 +433,10 @@ minimum delays and starts again.
 Actions take effect at edge n + 1, at the same point as a software write
 (6.7), and clearing a visited set or a slot at that edge affects the choice
 in cycle n + 1. While ``SEARCH_ENABLE`` bit k is low, cluster k's visited
-slots are held clear.
+slots are held clear. A DELAYk write keeps cluster k's visited slots, so the
+cluster can step off its new row at once. Clearing its ``SEARCH_ENABLE`` bit
+first starts the row afresh. A software OFFSETi write leaves the tile's slot
+as it was, and its next move starts from that slot and marks it visited.
 
 Because a move always goes to the lowest-numbered expired tile,
 ``SEARCH_DWELL`` must be at least 4c - 1, where c is the number of bits set
@@ -468,7 +476,7 @@ clears the written tap.
 6.7 Configuration path
 ----------------------
 
-The control-side registers (section 8 of the interface document) are read by
+The control-side registers (section 3 of the interface document) are read by
 the core as synchronous paths. Each tile's ``cfg_enable``, ``cfg_adapt`` and
 ``cfg_mu`` pins are driven by a configuration register of its column, which
 loads the control register at every core edge. ``cfg_offset`` is driven
@@ -529,7 +537,9 @@ with the sample register as cycle 1.
 
 A tap of delay D (4.5) gives a port-to-port latency of 8 + floor((j + D) / 24)
 cycles for a sample in symbol j. In tile 12 D is at least 72, which gives 11
-or 12 cycles. With the cursor in tile 15 the latency is 8 or 9 cycles.
+or 12 cycles. The limit of 14 cycles holds for a cursor tap of D at most
+144, which tile 12 gives at an offset of 24 or more (D = 72 at its reset
+offset). With the cursor in tile 15 the latency is 8 or 9 cycles.
 
 The decision-to-update path is 5 cycles against the limit of 9: slicer
 register (0), error repeater at the column foot (1), tile error register (2),
@@ -585,7 +595,9 @@ control-side register to its reset value, so every tile is disabled,
 adaptation and search are off, and the core runs on with its taps, offsets
 and delays. The AXI4-Lite port accepts nothing while the reset is low.
 
-A write is performed two control edges after its handshake (section 9 of the
+``ctrl_rst_n`` is the AXI4-Lite interface's ARESETn: the master must be
+reset with it, and a response pending when it falls is lost. A write is
+performed two control edges after its handshake (section 6 of the
 interface document). A handshake needs ``ctrl_rst_n`` high at its edge, and a
 write whose handshake edge was not seen by the master, because the reset had
 already gated the ready outputs, is discarded by the synchronized reset
@@ -806,8 +818,10 @@ The static IR drop limit of 3% per rail is split as 1% inside a tile and 2%
 in the top, since the drops of the two levels add. Each SRAM macro is taken
 at 3 mW; sign-off's power check reads 6.19 mW per macro from the macro's
 typical view on the workload, and the top's drop of section 9.4 was judged
-with that figure (run record "top workload power"). The Vt mix is LVT first (flip-flops and clock buffers) and SLVT
-where timing needs it, at most 32% of cells. The share counts standard
+with that figure (run record "top workload power"). Flip-flops and logic are LVT
+first, with SLVT where timing needs it. Every clock buffer and the clock
+root are SLVT, and the tile's four clock gates are the SLVT ICGx4. SLVT is
+at most 32% of cells. The share counts standard
 cells by their threshold suffix, with well taps, fillers and decaps left
 out, at each level separately, which also bounds the whole block.
 

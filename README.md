@@ -82,7 +82,7 @@ the run and the commit that made it.
 | Decision to tap update, farthest tile | at most 9 cycles | 5 in every tile | `scripts/update_latency.sh`, commit 55faa75 |
 | Tile setup slack at SS, routed and extracted | met | +11.0 ps | tile sign-off, runs/tile_routed.rst (run 2, commit a99cd3a; run 3, commit 1e5501c, the same) |
 | Tile hold slack at FF | met | +11.3 ps | same run |
-| Tile clock insertion | at most 270 ps | 80 to 177 ps at SS (flow estimate on extraction) | runs/tile_routed.rst, commit a99cd3a |
+| Tile clock insertion | at most 200 ps | 80 to 177 ps at SS (flow estimate on extraction) | runs/tile_routed.rst, commit a99cd3a |
 | Tile power (workload) | | 16.21 mW | tile sign-off, run 3, commit 1e5501c |
 | Tile static IR drop | 1% | passes sign-off's `ir` | tile sign-off, run 3, commit 1e5501c |
 | Tile size | 27,000 cells planned | 22,440 synthesized | tile sign-off, run 3, commit 1e5501c |
