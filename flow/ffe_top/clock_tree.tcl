@@ -244,6 +244,15 @@ proc tile_insertion {{variable TILE_LIB}} {
     return [expr {($early + $late) / 2}]
 }
 
+# Arrival at SS, in ps, that both balances take for a tile's registers: 270
+# ps at the tile's clock pin plus the tile's own insertion. The clock stage
+# delays no group past it, and the ECO stage aims no earlier than it. It
+# keeps 80 ps of the top's share of 350 ps to a tile's pin (specification
+# 11) for the growth from placement estimates to the extracted route.
+proc balance_ceiling {} {
+    return [expr {270.0 + [tile_insertion]}]
+}
+
 # A delay buffer at location ahead of every load of net; insert_buffer
 # crashes without a name for the buffer
 proc insert_delay_buffer {net location name} {
@@ -411,8 +420,8 @@ proc remove_tap_delay {tap} {
 # loaded. Groups are found by the taps' names, as the clock stage made them.
 # On the feet route the routed, extracted tree spread the group means over
 # 364 to 498 ps where the clock stage's placement estimate had 386 to 416.
-# The target is the median group mean, and at least ceiling (the tiles'
-# registers at the specification's share): late groups lose delay buffers
+# The target is the median group mean, and at least ceiling
+# (balance_ceiling): late groups lose delay buffers
 # that the clock stage put there, as far as they have them, and early ones
 # gain some. The spread so shrinks from both ends while the mean insertion
 # stays where the route put it, which input hold and the latest insertion

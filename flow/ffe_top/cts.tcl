@@ -154,12 +154,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
-# The target is the latest group, but no later than a tile's clock pin at
-# 270 ps plus the tile's own insertion: the top's share of the insertion
-# budget is 280 ps to a tile's pin, and the C3 tiles' taps, the latest
-# groups, come within 10 ps of it unbuffered. A tile later than that stays
-# as it is.
-lassign [balance_groups clk $groups slow 10.0 [expr {270.0 + $internal}]] delays spread
+# The target is the latest group, up to the balance ceiling
+lassign [balance_groups clk $groups slow 10.0 [balance_ceiling]] delays spread
 if {$spread > 40.0} {
     error [format "clk groups spread over %.1f ps after balancing" $spread]
 }

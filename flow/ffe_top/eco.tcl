@@ -174,8 +174,7 @@ puts "tie cells moved beside their loads: $ties"
 # unless a buffer was inserted before in the session.)
 source flow/ffe_top/clock_tree.tcl
 set_propagated_clock [all_clocks]
-set ceiling [expr {270.0 + [tile_insertion]}]
-balance_routed clk 10.0 $ceiling 17.4 7.8 20.0
+balance_routed clk 10.0 [balance_ceiling] 17.4 7.8 20.0
 # A split leaf's near half can stay slow (on the second ECO run, eight
 # registers of u_search's dwell counters at 76.6 ps after the far eight
 # had moved), so leaves are split again on the new estimates, up to three
