@@ -9,7 +9,7 @@ BENCH_RUNS  := $(filter-out harness,$(basename $(notdir $(wildcard tests/cases/*
 KIT_SEQ     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL_FILES   := $(sort $(wildcard rtl/*.v))
 
-.PHONY: model-test vectors bench reset-check update-latency verify
+.PHONY: model-test vectors bench bench-extra reset-check update-latency verify
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -39,6 +39,21 @@ bench: build/bench/obj/Vffe_tb vectors
 		build/bench/obj/Vffe_tb +test=$$run +period_ns=0.889 +verilator+quiet > build/bench/$$run.log 2>&1; \
 		verdict=$$(grep -E "^BENCH (PASS|FAIL)" build/bench/$$run.log | tail -n 1); \
 		printf '%-16s %s\n' $$run "$$verdict"; \
+		[ "$$verdict" = "BENCH PASS" ] || fail=1; \
+	done; exit $$fail
+
+# Sign-off's bench takes at most twelve runs (designs/ffe_top.json), so CI
+# plays every other case here.
+SIGNOFF_BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("designs/ffe_top.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
+
+bench-extra: build/bench/obj/Vffe_tb vectors
+	@runs="$(filter-out $(SIGNOFF_BENCH_RUNS),$(BENCH_RUNS))"; \
+	[ -n "$(SIGNOFF_BENCH_RUNS)" ] || { echo "no sign-off bench runs read from designs/ffe_top.json"; exit 1; }; \
+	[ -n "$$runs" ] || { echo "no bench runs outside sign-off's list"; exit 1; }; \
+	fail=0; for run in $$runs; do \
+		build/bench/obj/Vffe_tb +test=$$run +period_ns=0.889 +verilator+quiet > build/bench/$$run.log 2>&1; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" build/bench/$$run.log | tail -n 1); \
+		printf '%-20s %s\n' $$run "$$verdict"; \
 		[ "$$verdict" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail
 
@@ -82,7 +97,7 @@ signoff-coverage: vectors
 bump-check:
 	python3 scripts/bumps.py --check
 
-ci-checks: bump-check model-test signoff-bench reset-check update-latency signoff-coverage signoff-mutants
+ci-checks: bump-check model-test signoff-bench bench-extra reset-check update-latency signoff-coverage signoff-mutants
 
 ci: ci-checks tile-ci top-ci
 	@echo "CI PASS"

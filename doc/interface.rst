@@ -150,7 +150,8 @@ g = i mod 4, which is the search's start slot g.
 
 A tap written through TAPi_t into a cluster that is searched is kept only
 if the search sees it strong before the tile's dwell expires, which holds
-when SEARCH_DWELL is 5 or more (specification 6.6). With a lower setting,
+when SEARCH_DWELL is 5 or more (specification 6.6). A step or restart of
+the cluster does not clear it at any setting. With a lower setting,
 taps should be written while the cluster's SEARCH_ENABLE bit is clear.
 
 The bits of STATUS are listed in the following table.
@@ -178,8 +179,10 @@ answered with SLVERR returns zero. Every other access is answered OKAY.
 A write of DELAYk with its current value changes nothing and is not
 refused. A core-side write that is answered OKAY is still refused by the core, with
 ``STATUS.REFUSED`` set and no register changed, in these cases: an OFFSETi
-value above 97 - T, a DELAYk change while a pairing is pending, and a DELAYk
-value that would take a depth outside 1 to 63 (specification 6.4).
+value above 97 - T, a DELAYk change while a pairing is pending, a raise of
+DELAY2 or DELAY3 in the 64 core cycles after a raise of the delay below it
+took effect, and a DELAYk value that would take a depth outside 1 to 63
+(specification 6.4).
 
 5. Requests that meet
 =====================
@@ -196,7 +199,9 @@ following table.
    in one core cycle                     search takes no action in that cycle. It
                                          decides again in the next cycle.
    software write to a tile's offset or  the tile's dwell counter restarts, so the
-   taps                                  search moves it only after a new dwell
+   taps                                  search moves it only after a new dwell,
+                                         and the tile does not count as weak for a
+                                         step or restart for five cycles
    tap write and tap clear on one tile   every tap is cleared, then the written tap
    in one cycle                          takes its value
    tap write or clear and an LMS update  the write or clear wins

@@ -347,9 +347,18 @@ cycles.
 
 A raise of DELAY3 has no pairing.
 
+Until edge c + 65, FIFO k+1 still holds words written at edge c + 2 or
+before, which are n rows out of step with the new delay, and a read at a
+depth of up to 63 can reach them. A software raise of DELAY_(k+1) that the
+core acts on in cycles c to c + 63 is therefore refused. This holds after
+every raise of DELAY_k for k = 1 or 2, by software or by a step. A step
+raises depth_(k+1) by one only after the pairing has ended, which never
+reaches those words.
+
 A change is refused, leaving every register as it was and setting
-``STATUS.REFUSED``, when a pairing is pending or when either depth it changes
-would leave 1 to 63.
+``STATUS.REFUSED``, when a pairing is pending, when it is a raise of
+DELAY_(k+1) in the 64 cycles above, or when either depth it changes would
+leave 1 to 63.
 
 A cluster whose delay changed by +n holds its tiles' ``cfg_step`` high from
 edge c through cycle c + 8. Its window holds rows of the new delay only from
@@ -395,11 +404,18 @@ set, and weak otherwise. Its dwell counter counts the cycles for which it
 has been weak, up to ``SEARCH_DWELL``, by loading min(count + 1,
 SEARCH_DWELL) at every edge.
 The counter loads zero at edge n + 1 when, in cycle n, the tile is strong,
-its cluster is not searched, or the tile is moved, has its taps cleared (by a
-move, a step, a restart or TAP_CLEAR), takes a TAPi_t write, or takes an
-accepted OFFSETi write. A refused OFFSETi write and a DELAYk change do not
-restart it. A weak tile of a searched cluster whose counter equals
-``SEARCH_DWELL`` has expired.
+its cluster is not searched or is muted (6.5), or the tile is moved, has its
+taps cleared (by a move, a step, a restart or TAP_CLEAR), takes a TAPi_t
+write, or takes an accepted OFFSETi write. A refused OFFSETi write and a
+DELAYk change do not restart it. A weak tile of a searched cluster that is
+not muted, whose counter equals ``SEARCH_DWELL``, has expired. A muted
+cluster cannot adapt, so its tiles do not expire and none of its slots is
+marked visited while it is muted.
+
+A tile i touched by a software write that the core acts on in cycle n (a
+TAPi_t write, a TAP_CLEAR write with bit i set or an accepted OFFSETi write)
+does not count as weak for a step or a restart in cycles n + 1 to n + 5,
+because its strength register shows the write only from cycle n + 6.
 
 In each cycle the controller takes at most one action, chosen in the order
 below. It takes none in a cycle in which the core acts on a software request
@@ -471,7 +487,9 @@ write or clear also restarts the dwell counter, which then first reaches
 coefficient of at least ``SEARCH_THRESHOLD`` while its cluster is searched is
 therefore seen strong before it can expire when ``SEARCH_DWELL`` is 5 or
 more. At 4 or less it can expire while still weak and be moved, and the move
-clears the written tap.
+clears the written tap. A step or a restart does not clear it at any
+``SEARCH_DWELL``, since the tile does not count as weak for them until its
+strength register shows the write.
 
 6.7 Configuration path
 ----------------------

@@ -18,6 +18,8 @@ HISTORY_STAGES = 20
 HISTORY_RING   = 32
 MUTE_CYCLES    = 256
 STEP_CYCLES    = 9
+SETTLE_CYCLES  = 64
+FRESH_CYCLES   = 5
 ID_BASE        = 0x46464500
 
 OKAY   = 0
@@ -354,6 +356,7 @@ class FfeModel:
         self.pairing_amount = 0
         self.mute = [0, 0, 0]
         self.step_count = [0, 0, 0]
+        self.settle_count = [0, 0, 0]
 
         # slicer, output and repeaters
         self.valid_line = [False] * 5
@@ -389,6 +392,7 @@ class FfeModel:
         self.strong = no_tiles
         self.strength_bytes = np.zeros((TILES, taps), dtype=np.int64)
         self.dwell = tile_zeros
+        self.fresh_count = tile_zeros
         self.refused = False
         self.restarted = False
 
@@ -630,6 +634,8 @@ class FfeModel:
     def _control_path_step(self, strong, coefficients):
         cycle = self.edge - 1
         pending = self.pairing_count > 0
+        settling = [count > 0 for count in self.settle_count]
+        muted = self._muted_tiles()
 
         # column-foot configuration registers
         self.foot_enable = self.tile_enable_bits
@@ -646,6 +652,7 @@ class FfeModel:
         # counters
         self.mute = [count - 1 if count > 0 else 0 for count in self.mute]
         self.step_count = [count - 1 if count > 0 else 0 for count in self.step_count]
+        self.settle_count = [count - 1 if count > 0 else 0 for count in self.settle_count]
         if pending:
             self.pairing_count -= 1
             if self.pairing_count == 0:
@@ -657,25 +664,29 @@ class FfeModel:
         searched_tiles = np.array(searched)[self.cluster]
         previous_strong = self.strong
         previous_dwell = self.dwell
+        software_touch = np.zeros(TILES, dtype=bool)
         if cycle % 2 == 0 and self.request is not None:
-            self._software_write(self.request, pending, touched)
+            self._software_write(self.request, pending, settling, touched)
+            software_touch = touched
         elif self.search_enable:
-            self._search(searched, pending, touched)
+            self._search(searched, pending, muted, touched)
 
-        # strong, dwell and visited registers
+        # strong, fresh, dwell and visited registers
         self.strong = strong
-        counting = ~(previous_strong | ~searched_tiles | touched)
+        self.fresh_count = np.where(software_touch, FRESH_CYCLES,
+                                    np.maximum(self.fresh_count - 1, 0))
+        counting = ~(previous_strong | ~searched_tiles | muted | touched)
         self.dwell = np.where(counting,
                               np.minimum(previous_dwell + 1, self.search_dwell), 0)
         for k in range(4):
             if not searched[k]:
                 self.visited[k] = 0
 
-    def _change_delay(self, k, value, pending):
+    def _change_delay(self, k, value, pending, settling=False):
         amount = value - self.delays[k]
         if amount == 0:
             return False
-        if pending:
+        if pending or (settling and amount > 0):
             self.refused = True
             return False
         depth = self.depths[k] + amount
@@ -690,6 +701,7 @@ class FfeModel:
                 self.pairing_cluster = k + 1
                 self.pairing_amount = amount
                 self.pairing_count = self.depths[k + 1] + 2
+                self.settle_count[k + 1] = SETTLE_CYCLES
             self.step_count[k] = STEP_CYCLES
         else:
             if k < 2:
@@ -709,7 +721,7 @@ class FfeModel:
         offsets[tile] = value
         self.offsets = offsets
 
-    def _software_write(self, request, pending, touched):
+    def _software_write(self, request, pending, settling, touched):
         address, data = request
         kind, index, sub = self.address_map[address]
         if kind == 'status':
@@ -718,7 +730,7 @@ class FfeModel:
             if data & STATUS_RESTARTED:
                 self.restarted = False
         elif kind == 'delay':
-            self._change_delay(index - 1, data & 0xFF, pending)
+            self._change_delay(index - 1, data & 0xFF, pending, settling[index - 1])
         elif kind == 'tap_clear':
             tiles = [i for i in range(TILES) if (data >> i) & 1]
             if tiles:
@@ -746,9 +758,15 @@ class FfeModel:
         first = 4 * (3 - k)
         return range(first, first + 4)
 
-    def _expired_tiles(self):
+    def _muted_tiles(self):
+        muted = np.array([False] + [count > 0 for count in self.mute])
+        return muted[self.cluster]
+
+    def _expired_tiles(self, muted=None):
+        if muted is None:
+            muted = self._muted_tiles()
         searched = ((self.search_enable >> self.cluster) & 1).astype(bool)
-        return searched & ~self.strong & (self.dwell == self.search_dwell)
+        return searched & ~muted & ~self.strong & (self.dwell == self.search_dwell)
 
     def _step_refused(self, k):
         depth_index = k - 1
@@ -756,8 +774,10 @@ class FfeModel:
             return True
         return k < 3 and self.depths[depth_index + 1] == 1
 
-    def _search(self, searched, pending, touched):
-        weak = ~self.strong
+    def _search(self, searched, pending, muted, touched):
+        # A tile written in the last five cycles does not yet show the write
+        # in its strength register, so it blocks a step or a restart.
+        weak = ~(self.strong | (self.fresh_count > 0))
         ready = [searched[k] and self.visited[k] == self.full_slots
                  and all(weak[i] for i in self._cluster_tiles(k))
                  for k in range(4)]
@@ -792,7 +812,7 @@ class FfeModel:
 
         # Move. SEARCH_DWELL is not clamped, so below 4c - 1 for c searched
         # clusters the lowest-numbered tiles can take every move.
-        expired = self._expired_tiles()
+        expired = self._expired_tiles(muted)
         if np.count_nonzero(expired):
             tile = int(np.flatnonzero(expired)[0])
             k = int(self.cluster[tile])

@@ -564,6 +564,59 @@ class RefusalTest(unittest.TestCase):
                          {tuple(8 <= i < 12 for i in range(16))})
         self.assertEqual(bench.model.depth(2), 6)
 
+    def run_writes(self, writes):
+        bench = Bench(source=RandomSource(5))
+        bench.reset()
+        bench.set_delays(1, 40, 60)
+        bench.set_delays(10, 40, 80)
+        bench.watch = lambda model: (tuple(model.delay(k) for k in (1, 2, 3)),
+                                     tuple(model.depth(k) for k in (1, 2, 3)),
+                                     model.status())
+        handshake, _ = bench.write(delay_address(1), 20)
+        change = handshake + 5
+        for offset, k, value in writes:
+            bench.schedule_write(delay_address(k), value, change + offset - 4)
+        bench.step(change + writes[-1][0] + 4 - bench.model.edge)
+        return change, bench.trace
+
+    def test_raise_behind_raise(self):
+        # The pairing on FIFO2 ends at c + 32
+        change, trace = self.run_writes([(33, 2, 70), (43, 3, 90), (53, 2, 70), (63, 2, 70)])
+        self.assertFalse(trace[change + 32][2] & STATUS_PAIRING)
+        self.assertEqual(trace[change + 32][1], (20, 20, 40))
+        self.assertEqual(trace[change + 34], ((20, 40, 80), (20, 20, 40), STATUS_REFUSED))
+        self.assertEqual(trace[change + 44][:2], ((20, 40, 90), (20, 20, 50)))
+        for offset in (53, 63):
+            self.assertEqual(trace[change + offset + 1], trace[change + offset], offset)
+
+        # A decrease is not held back, and the window ends after c + 63
+        change, trace = self.run_writes([(35, 2, 30), (65, 2, 70)])
+        self.assertEqual(trace[change + 36][:2], ((20, 30, 80), (20, 10, 50)))
+        self.assertEqual(trace[change + 66][:2], ((20, 70, 80), (20, 50, 50)))
+        self.assertEqual(trace[change + 66][2] & (STATUS_REFUSED | STATUS_PAIRING), STATUS_PAIRING)
+
+    def test_windows_per_fifo(self):
+        # C2 fills its row during the pairing on FIFO2 and steps as it ends.
+        # Its own pairing on FIFO3 is over by c + 48, but FIFO2 still refuses
+        # a raise of DELAY2 until c + 63.
+        bench = self.bench
+        bench.set_delays(1, 41, 44)
+        bench.write(ADDRESS_SEARCH_DWELL, 14)
+        bench.watch = lambda model: (model.delay(2), model.status())
+        handshake, _ = bench.write(delay_address(1), 2)
+        change = handshake + 5
+        bench.write(ADDRESS_SEARCH_ENABLE, 0b0100)
+        for offset in (55, 65):
+            bench.schedule_write(delay_address(2), 43, change + offset - 4)
+        bench.step(change + 70 - bench.model.edge)
+        trace = bench.trace
+        steps = [edge - 1 for edge in range(change, change + 70)
+                 if trace[edge][0] != trace[edge - 1][0]]
+        self.assertEqual(steps, [change + 42, change + 65])
+        self.assertFalse(any(trace[edge][1] & STATUS_PAIRING
+                             for edge in range(change + 48, change + 66)))
+        self.assertEqual(trace[change + 56], (42, STATUS_REFUSED))
+
 
 # ----------------------------------------------------------------------------
 # AXI4-Lite
@@ -949,10 +1002,64 @@ class SearchTest(unittest.TestCase):
                 self.assertEqual(moves[:1], [cycle + 1 + dwell])
                 self.assertEqual(bench.model.tap(12, 0), 0)
 
-    def test_restart_at_end_of_range(self):
+    def run_write_before_step(self, address, value, lead):
         bench = Bench()
         bench.reset()
-        bench.write(ADDRESS_SEARCH_DWELL, 12)
+        bench.set_delays(1, 30, 40)
+        bench.write(ADDRESS_SEARCH_THRESHOLD, 63)
+        bench.write(ADDRESS_SEARCH_DWELL, 8)
+        bench.write(ADDRESS_SEARCH_ENABLE, 0b0100)
+        bench.watch = lambda model: (model.delay(2), model.visited[2],
+                                     bool(model.status() & STATUS_PAIRING))
+        handshake, _ = bench.write(delay_address(1), 2)
+        change = handshake + 5
+        free = change + 31
+        write = free - lead
+        bench.schedule_write(address, value, write - 4)
+        bench.step(free + 40 - bench.model.edge)
+        trace = bench.trace
+        self.assertEqual(trace[free - 1][1:], (bench.model.full_slots, True))
+        self.assertFalse(trace[free][2])
+        steps = [edge - 1 for edge in range(change, free + 40)
+                 if trace[edge][0] != trace[edge - 1][0]]
+        return bench, write, steps
+
+    def test_fresh_write_holds_step(self):
+        # C2 has visited every slot and waits for the pairing on FIFO2 to end
+        for lead in (2, 4):
+            bench, _, steps = self.run_write_before_step(tap_address(6, 0), 0x7E00, lead)
+            self.assertEqual(steps, [], lead)
+            self.assertEqual(bench.model.tap(6, 0), 0x7E00)
+
+            _, write, steps = self.run_write_before_step(offset_address(6), 5, lead)
+            self.assertEqual(steps[:1], [write + 6], lead)
+
+    def test_muted_cluster_holds_dwell(self):
+        dwell = 10
+        bench = Bench()
+        bench.reset()
+        bench.set_delays(10, 20, 30)
+        bench.write(ADDRESS_SEARCH_DWELL, dwell)
+        bench.watch = lambda model: (tuple(model.slots[8:12]), model.visited[1],
+                                     tuple(model.dwell[8:12]), model.expired())
+        handshake, _ = bench.write(delay_address(1), 9)
+        change = handshake + 5
+        bench.write(ADDRESS_SEARCH_ENABLE, 0b0010)
+        bench.step(change + 300 - bench.model.edge)
+        trace = bench.trace
+        quiet = range(handshake, change + 257)
+        self.assertTrue(all(trace[edge][1:] == (0, (0, 0, 0, 0), []) for edge in quiet))
+        self.assertEqual(trace[change + 257][2], (1, 1, 1, 1))
+        moves = [edge - 1 for edge in range(handshake, change + 300)
+                 if trace[edge][0] != trace[edge - 1][0]]
+        first = change + 256 + dwell
+        self.assertEqual(moves[:4], [first, first + 1, first + 2, first + 3])
+
+    def test_restart_at_end_of_range(self):
+        dwell = 12
+        bench = Bench()
+        bench.reset()
+        bench.write(ADDRESS_SEARCH_DWELL, dwell)
         bench.write(ADDRESS_SEARCH_ENABLE, 0b1110)
         model = bench.model
         steps = 0
@@ -972,9 +1079,21 @@ class SearchTest(unittest.TestCase):
         self.assertEqual([model.offset(i) for i in range(12)],
                          [model.slot_offset(i, i % 4) for i in range(12)])
         self.assertEqual(model.visited[1:], [0, 0, 0])
+        restart = model.edge - 1
+        bench.watch = lambda model: (tuple(model.slots[:12]), model.visited[1:],
+                                     [model.delay(k) for k in (1, 2, 3)])
         self.assertEqual(bench.write(ADDRESS_STATUS, STATUS_RESTARTED)[1], OKAY)
         bench.step(2)
         self.assertFalse(model.status() & STATUS_RESTARTED)
+
+        # The echo clusters stay where the restart left them while muted
+        bench.step(restart + 256 + dwell + 2 - model.edge)
+        trace = bench.trace
+        first = restart + 256 + dwell
+        home = tuple(i % 4 for i in range(12))
+        for edge in range(restart + 1, first + 1):
+            self.assertEqual(trace[edge], (home, [0, 0, 0], [1, 2, 3]), edge)
+        self.assertEqual(trace[first + 1][0], (4,) + home[1:])
 
 
 if __name__ == '__main__':

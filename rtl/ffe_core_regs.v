@@ -112,6 +112,7 @@ module ffe_core_regs (
     reg  [3:2]  depth_is_min;
     reg  [6:0]  pair_count;
     reg  [1:0]  pair_target;
+    reg  [3:2]  settling;
 
     wire [31:0] delay_bus   = {delay, 8'd0};
     wire [1:0]  delay_index = request_word[1:0];
@@ -149,7 +150,9 @@ module ffe_core_regs (
 
     wire delay_change  = write_delay && (delay_value != delay_now);
     wire delay_raise   = delay_value > delay_now;
-    wire delay_accept  = delay_change && !pairing && low_fits && high_fits;
+    wire [3:1] settle_at = {settling, 1'b0};
+    wire settle_hit    = delay_raise && settle_at[delay_index];
+    wire delay_accept  = delay_change && !pairing && !settle_hit && low_fits && high_fits;
     wire delay_refused = delay_change && !delay_accept;
 
     // A decrease mutes its own cluster and every cluster behind it
@@ -196,6 +199,32 @@ module ffe_core_regs (
     end
 
     assign pairing = pairing_flag;
+
+    // After a raise of DELAY_(k-1) FIFO k holds words from before the
+    // repeated rows until edge c + 65, so a software raise of DELAY_k is
+    // refused in cycles c to c + 63 (specification 6.4). settling[k] equals
+    // settle_count[k] != 0.
+    genvar f;
+    generate
+        for (f = 2; f <= 3; f = f + 1) begin : g_settle
+            localparam [1:0] TARGET = f;
+
+            reg [6:0] settle_count;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    settle_count <= 7'd0;
+                    settling[f]  <= 1'b0;
+                end else if (pair_start && (pair_source + 2'd1 == TARGET)) begin
+                    settle_count <= 7'd64;
+                    settling[f]  <= 1'b1;
+                end else if (settle_count != 7'd0) begin
+                    settle_count <= settle_count - 7'd1;
+                    settling[f]  <= settle_count != 7'd1;
+                end
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Delays, depths, mute and step per echo cluster

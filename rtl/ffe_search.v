@@ -14,6 +14,7 @@ module ffe_search (
     software_touch,
     step_refused,
     pairing,
+    mute,
     move,
     move_tile,
     move_offset,
@@ -42,6 +43,7 @@ module ffe_search (
     input      [15:0]            software_touch;
     input      [3:1]             step_refused;
     input                        pairing;
+    input      [3:1]             mute;
     output                       move;
     output reg [3:0]             move_tile;
     output     [6:0]             move_offset;
@@ -49,6 +51,7 @@ module ffe_search (
     output                       restart;
 
     reg  [15:0]             strong_tile;
+    reg  [11:0]             fresh_tile;
     reg  [255:0]            dwell;
     reg  [16*SLOT_BITS-1:0] slot;
     reg  [3*SLOTS-1:0]      visited;
@@ -76,7 +79,7 @@ module ffe_search (
     generate
         for (k = 1; k <= 3; k = k + 1) begin : g_condition
             assign full[k]     = &visited[SLOTS*(k-1) +: SLOTS];
-            assign all_weak[k] = ~|strong_tile[4*(3-k) +: 4];
+            assign all_weak[k] = ~|(strong_tile[4*(3-k) +: 4] | fresh_tile[4*(3-k) +: 4]);
             assign ready[k]    = search_enable[k] && full[k] && all_weak[k] && !pairing;
             assign can_step[k] = ready[k] && !step_refused[k];
         end
@@ -150,6 +153,7 @@ module ffe_search (
             wire [15:0]              dwell_here = dwell[16*i +: 16];
             wire [SLOT_BITS-1:0]     slot_here  = slot[SLOT_BITS*i +: SLOT_BITS];
             wire                     enabled    = search_enable[CLUSTER];
+            wire                     muted;
             wire                     moved      = move && (move_tile == TILE);
             wire                     reset_slot;
             wire                     touched;
@@ -181,12 +185,34 @@ module ffe_search (
             if (i < 12) begin : g_echo
                 assign reset_slot = restart;
                 assign touched    = software_touch[i] || moved || step[CLUSTER] || restart;
+                assign muted      = mute[CLUSTER];
+
+                // A software write reaches the strength register only at
+                // n + 6, so for cycles n + 1 to n + 5 the tile does not count
+                // as weak for a step or a restart. The flag equals
+                // fresh_count != 0.
+                reg [2:0] fresh_count;
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        fresh_count   <= 3'd0;
+                        fresh_tile[i] <= 1'b0;
+                    end else if (software_touch[i]) begin
+                        fresh_count   <= 3'd5;
+                        fresh_tile[i] <= 1'b1;
+                    end else if (fresh_count != 3'd0) begin
+                        fresh_count   <= fresh_count - 3'd1;
+                        fresh_tile[i] <= fresh_count != 3'd1;
+                    end
+                end
             end else begin : g_cursor
                 assign reset_slot = 1'b0;
                 assign touched    = software_touch[i] || moved;
+                assign muted      = 1'b0;
             end
 
-            assign expired[i] = enabled && !strong_tile[i] && (dwell_here == search_dwell);
+            // A muted cluster cannot adapt, so its tiles neither count nor expire
+            assign expired[i] = enabled && !muted && !strong_tile[i] && (dwell_here == search_dwell);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -197,7 +223,7 @@ module ffe_search (
             end
 
             always @(posedge clk) begin
-                if (!rst_n || strong_tile[i] || !enabled || touched) begin
+                if (!rst_n || strong_tile[i] || !enabled || muted || touched) begin
                     dwell[16*i +: 16] <= 16'd0;
                 end else if (dwell_here < search_dwell) begin
                     dwell[16*i +: 16] <= dwell_here + 16'd1;

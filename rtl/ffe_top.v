@@ -853,6 +853,7 @@ module ffe_top (
         .software_touch   (software_touch),
         .step_refused     (step_refused),
         .pairing          (pairing),
+        .mute             (mute),
         .move             (search_move),
         .move_tile        (search_tile),
         .move_offset      (search_offset),

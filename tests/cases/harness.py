@@ -35,6 +35,8 @@ REFUSED   = 1 << 0
 RESTARTED = 1 << 1
 PAIRING   = 1 << 2
 
+DELAY_SETTLE = 64
+
 OKAY   = 0
 SLVERR = 2
 
@@ -684,11 +686,28 @@ class Bench:
                 value = max(low, min(high, delays[k - 1]))
                 if value != current[k]:
                     self._wait_pairing()
-                    self.write(DELAY(k), value)
-                    self.run(4)
-                    self.expect(self.model.delay(k) == value, f"DELAY{k} write of {value} not taken")
+                    self._write_delay(k, value)
             self._wait_pairing()
         self.expect(False, f"delays {delays} not reached")
+
+    def _write_delay(self, k, value):
+        """DELAYk write, repeated once if refused.
+
+        A raise of DELAYk is refused for 64 cycles after a raise of the delay
+        below it, by software or by a search step before the call. The refusal
+        is cleared and the write repeated once that window has passed.
+        """
+        refused = self.status() & REFUSED
+        for _ in range(2):
+            self.write(DELAY(k), value)
+            self.run(4)
+            if self.model.delay(k) == value:
+                return
+            self.expect(self.status() & REFUSED, f"DELAY{k} write of {value} lost")
+            if not refused:
+                self.write(STATUS, REFUSED)
+            self.run(DELAY_SETTLE)
+        self.expect(False, f"DELAY{k} write of {value} not taken")
 
     def _wait_pairing(self):
         self.run_until(lambda: not self.status() & PAIRING, 200, "end of pairing")

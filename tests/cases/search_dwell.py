@@ -3,7 +3,7 @@
 # Search moves at the minimum dwell and below it
 # ============================================================================
 
-from harness import OFFSET, SEARCH_DWELL, SEARCH_ENABLE, lane_channel
+from harness import OFFSET, SEARCH_DWELL, SEARCH_ENABLE, lane_channel, muted_bit
 
 SEED = 131
 
@@ -106,9 +106,13 @@ def scenario(bench):
         moves = log.cycles(tile, clean, end)
         bench.expect(len(moves) >= FAIR_LINES // 32, f"tile {tile} moved {len(moves)} times")
 
-    # C1, C2 and C0 searched at their minimum
+    # C1, C2 and C0 searched at their minimum. Lowering the delays mutes C1
+    # to C3, and muted tiles neither dwell nor expire, so the search starts
+    # only once the mute is over.
     bench.write(SEARCH_ENABLE, 0)
     bench.set_delays((1, 2, 3))
+    muted = muted_bit(1) | muted_bit(2) | muted_bit(3)
+    bench.run_until(lambda: not bench.status() & muted, 300, "end of the mute")
     minimum = bench.model.search_dwell_minimum(NO_STEP)
     bench.write(SEARCH_DWELL, minimum)
     enable = bench.write(SEARCH_ENABLE, NO_STEP)

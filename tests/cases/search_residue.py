@@ -11,6 +11,7 @@ SEED = 71
 
 WRITTEN_TILE = 9
 STRONG       = accumulator(16)
+WEAK         = accumulator(3)
 STEP_DWELL   = 16
 
 
@@ -131,16 +132,27 @@ def scenario(bench):
         bench.expect(stepped % 2 == 0, "C1 is never ready to step in an even cycle")
     ready = stepped - 2
 
-    # Tap write in the ready cycle. It is performed and the step follows one
-    # cycle later, so the step's clear removes the written tap.
+    # Tap write in the ready cycle. It is performed first, and the written
+    # tile does not count as weak until its strength register shows the
+    # write, so C1 does not step and the tap is kept.
     start, landing = bench.write_start(TAP(WRITTEN_TILE, 0), STRONG, ready)
     bench.expect(landing == ready, "no write reaches the ready cycle")
     write = bench.post_write(TAP(WRITTEN_TILE, 0), STRONG, at=start)
-    held_off = bench.run_until(lambda: bench.model.delay(1) == 2, 800, "C1 step")
-    bench.expect(held_off == stepped + 1,
-                 f"C1 stepped at line {held_off}, and at {stepped} without the write")
     bench.wait(write)
     bench.expect(write.request_cycle == ready, "write missed the ready cycle")
+    bench.run(max(0, stepped + STEP_DWELL - bench.line))
+    bench.expect(bench.model.delay(1) == 1, "C1 stepped with a strong written tile")
+    bench.expect(bench.model.tap(WRITTEN_TILE, 0) == STRONG, "written tap cleared by the step")
+    bench.read(TAP(WRITTEN_TILE, 0), expect_data=STRONG)
+    bench.read(DELAY(1), expect_data=1)
+
+    # A tap below the threshold frees the step once the strength register
+    # shows it, six cycles after the write, and the step's clear removes it
+    write = bench.post_write(TAP(WRITTEN_TILE, 0), WEAK)
+    stepped = bench.run_until(lambda: bench.model.delay(1) == 2, 80, "C1 step after a weak write")
+    bench.wait(write)
+    bench.expect(stepped == write.request_cycle + 6 + 2,
+                 f"C1 stepped {stepped - write.request_cycle} lines after the weak write")
     bench.write(SEARCH_ENABLE, 0)
     bench.expect(bench.model.tap(WRITTEN_TILE, 0) == 0, "written tap survived the step")
     bench.read(TAP(WRITTEN_TILE, 0), expect_data=0)

@@ -11,6 +11,7 @@ SEED = 81
 
 END_DELAYS = (63, 126, 188)
 END_DWELL  = 16
+MUTE       = 256
 
 
 def holder(bench, cluster, delay):
@@ -87,19 +88,35 @@ def scenario(bench):
     muted = muted_bit(1) | muted_bit(2) | muted_bit(3)
     bench.expect(bench.status() & muted == muted, "echo clusters not muted by the restart")
 
-    # The restart clears every echo tile's dwell, so the first move comes a
-    # full dwell later
+    # Muted tiles hold their dwell at zero, so the first move comes a full
+    # dwell after the mute ends
     restarted = bench.line
     trial = bench.fork()
-    moved = trial.run_until(lambda: moved_any(trial), 200, "move after the restart")
-    bench.expect(moved == restarted + END_DWELL + 1,
+    moved = trial.run_until(lambda: moved_any(trial), MUTE + 200, "move after the restart")
+    bench.expect(moved == restarted + MUTE + END_DWELL + 1,
                  f"first move {moved - restarted} lines after the restart")
+
+    # No move and no visited slot while the mute lasts
+    def still(bench):
+        if bench.status() & muted:
+            visited = [bench.model.visited[k] for k in (1, 2, 3)]
+            bench.expect(not moved_any(bench) and not any(visited),
+                         f"search acted in the mute: visited {visited}")
+
+    bench.watch(still)
+    reads = [bench.post_read(OFFSET(tile)) for tile in range(12)]
+    bench.run_until(lambda: not bench.status() & muted, MUTE, "end of the mute")
+    bench.unwatch(still)
+    bench.wait(*reads)
+    for tile, read in enumerate(reads):
+        bench.expect(read.rdata == bench.model.slot_offset(tile, tile % 4),
+                     f"OFFSET{tile} read 0x{read.rdata:x} in the mute")
 
     # Search stopped in the cycle in which the first tiles expire. The search
     # sees a new SEARCH_ENABLE from the cycle in which a core-side write of
     # the same handshake would be acted on.
     latest = None
-    for start in range(restarted, moved):
+    for start in range(bench.line, moved):
         trial = bench.fork()
         trial.wait(trial.post_write(SEARCH_ENABLE, 0, at=start))
         trial.run(4)
