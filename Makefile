@@ -460,7 +460,7 @@ scan-shift-faults: $(TILE_BUILD)/6_final.v
 FLAT_INPUTS := $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	$(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef
 
-.PHONY: clock-tree flat-timing
+.PHONY: clock-tree flat-timing clock-window
 
 clock-tree: $(FLAT_INPUTS)
 	scripts/clock_tree.sh
@@ -468,12 +468,19 @@ clock-tree: $(FLAT_INPUTS)
 flat-timing: $(FLAT_INPUTS)
 	scripts/flat_timing.sh
 
+# Offset between the clock pins that the crossing paths allow, against the
+# window in the constraints
+clock-window: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SETUP)
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) $(OPENROAD) scripts/clock_window.tcl 2>&1 | tee $(TOP_BUILD)/logs/clock_window.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] && grep -q '^CLOCK WINDOW PASS$$' $(TOP_BUILD)/logs/clock_window.log
+
 # Every sign-off run and script, however many fail, then one verdict
 signoff:
 	@failed=""; \
 	for target in signoff-tile signoff-top layout-checks final-checks slice-check slice-check-faults \
 			scan-shift scan-shift-faults \
-			clock-tree flat-timing reset-check update-latency; do \
+			clock-tree flat-timing clock-window reset-check update-latency; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -33,6 +33,18 @@ create_clock -name ctrl_clk -period $control_period [get_ports ctrl_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
+# The chip may deliver the ctrl_clk edge up to pin_lead ps before or
+# pin_lag ps after the clk edge at the pins (integration notes, section 5).
+# The crossing paths carry that window as inter-clock uncertainty on top of
+# the clocks' own: a late ctrl_clk edge takes setup from ctrl_clk to clk and
+# hold from clk to ctrl_clk, an early one the other two.
+set pin_lead 20
+set pin_lag  20
+set_clock_uncertainty -from ctrl_clk -to clk      -setup [expr {25 + $pin_lag}]
+set_clock_uncertainty -from ctrl_clk -to clk      -hold  [expr {10 + $pin_lead}]
+set_clock_uncertainty -from clk      -to ctrl_clk -setup [expr {25 + $pin_lead}]
+set_clock_uncertainty -from clk      -to ctrl_clk -hold  [expr {10 + $pin_lag}]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
