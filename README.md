@@ -166,8 +166,9 @@ Open, in the order they come next:
   marker at the stacks on the latest route).
 - With `SEARCH_DWELL` at 4 or less, a tap that software writes strong
   into a searched tile can be moved and cleared before the search sees
-  it strong (specification, section 6.6; bench case `search_residue`).
-  The interface document (section 3) tells software to write taps with
+  it strong (specification, section 6.6). A step or restart no longer
+  clears such a tap at any setting (bench cases `search_residue` and
+  `search_written_tap`). The interface document (section 3) tells software to write taps with
   that cluster's search off or with `SEARCH_DWELL` of 5 or more; the
   register does not enforce it.
 - Release 1.0: the views build (`make views`) and the tile passes the
@@ -177,9 +178,10 @@ Open, in the order they come next:
   session on this machine (tile 43 minutes, the top's detailed route 95
   minutes and its ECO stage 95 minutes on 14 threads, DRC about an hour
   on six jobs).
-- The bench case at the SEARCH_DWELL minimum (`search_dwell`, 15 with
-  every cluster searched, specification 6.6) runs under `make bench`
-  only: the sign-off bench already lists its limit of twelve runs.
+- Sign-off's bench takes at most twelve runs, so four cases
+  (`search_dwell`, `search_written_tap`, `delay_settle`, `search_mute`)
+  run outside it, in `make bench-extra` under `make ci`. Sign-off's
+  coverage and mutant checks therefore do not see them.
 
 ## RTL freeze
 
@@ -193,6 +195,7 @@ commit. Changes since the freeze:
 | e4e42c3 | The core-side register file keeps registered flags for depth_k = 63 and depth_k = 1, loaded at the same edge and in the same branch as the depths, and gives the search controller `step_refused[3:1]` in place of the depths. Same function, proven by Yosys induction on the top with every other unit cut out (`make retiming-proof`, 25,701 of 25,701 cells). | The routed top missed setup at SS by 160.1 ps on `u_core_regs/depth[14]` through the step-refused compare, the step logic and a 68.5 fF channel wire to `u_foot_2/cfg_step` (runs/top_routability_route.rst). |
 | b8d6e50 | The search controller registers the upper byte of every tap of `tap_data` as it arrives and judges strength from that register one cycle later (specification, section 6.6). Proven equal to the previous controller behind one register stage on `tap_data`; model, bench cases `search_restart` and `search_residue` and vectors updated. | The routed top missed setup at SS by 167.5 ps on `u_tile_06/tap_data[8]` through a 74.4 fF channel wire and the threshold test to `u_search/strong_tile[6]` (runs/top_routability_route.rst). |
 | 132bddc | The core-side register file holds the pending pairing and each cluster's mute in registers of their own (equal to `pair_count != 0` and `mute_count != 0` at every edge), and each echo cluster's `cfg_step` register moves from its column foot into the register file, reset two edges after the core synchronizer as the foot's was. Same function at every tile pin and port, proven by Yosys induction on the top with the feet, the search controller and the register file kept and every other unit cut out (`verify/retiming/run.sh flags`, 26,556 of 26,556 cells; two wrong flags fail it); model tests, the 13 bench runs, the reset check and the update latency re-run and pass. | After its ECO stage the route of build `ffe_top_j` missed setup at SS by 114.1 ps from `u_core_regs/pair_count[3]` through the search's step decision and a 67 fF wire across the array to `u_foot_2/cfg_step`, and 254 more endpoints started at `pair_count`'s decode (`u_search/dwell`, -41.4 ps) or `mute_count`'s (`u_foot_3/launch_data`, -8.3 ps); sign-off `--only slack` on that build. |
+| d939baa | The search controller counts a tile as strong for a step or restart for five cycles after a software write touches it, and holds the dwell counters of a muted cluster at zero with its tiles unexpired. The core-side register file refuses a software raise of DELAY2 or DELAY3 for 64 cycles after a raise of the delay below it (specification 6.4 and 6.6). Model, model tests and bench cases brought to the rules. | A tap written strong into a searched cluster was cleared by a step or restart within five cycles; a DELAY_(k+1) raise soon after a pairing read rows of neither delay; muted clusters marked slots visited and stepped without adapting. New bench cases `search_written_tap`, `delay_settle` and `search_mute` fail on the RTL before it and pass after. |
 
 ## Sign-off
 
@@ -233,6 +236,7 @@ lowest priority beside a six-job DRC run and a global route, 21.0
 minutes at commit d95835f, 19.4 minutes at commit 3a6b2bd, and 21.7
 minutes at commit 071d536 (CI PASS each). It runs the reference model's tests, generates the bench
 vectors from the model, and runs `signoff run --only lock,design,bench`,
+the four bench runs outside sign-off's list (`make bench-extra`),
 `--only coverage` and `--only mutants` at both levels, the four-state reset
 check (`scripts/reset_check.sh`), the decision-to-update latency script
 (`scripts/update_latency.sh`), the tile's flow through placement with its
@@ -249,7 +253,7 @@ signoff`.
 | `rtl/` | RTL, one module per file; `ffe_params.vh` holds TAPS_PER_TILE |
 | `model/` | bit-exact, cycle-exact reference model and its tests |
 | `tb/` | vector player testbench, SRAM model, reset and latency testbenches |
-| `tests/cases/` | the scenarios of the twelve bench runs |
+| `tests/cases/` | the bench scenarios (sixteen runs) |
 | `tests/faults/` | deliberate faults that the project's own checks must catch |
 | `flow/` | synthesis script, constraints and Tcl stages of both levels |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
