@@ -52,12 +52,10 @@ proc set_kit_rc {} {
   source $kit_dir/setRC.tcl
 }
 
-# The technology LEF gives the cut layers no resistance, so extraction
-# would leave every via at 0 ohm, while the estimates of the earlier stages
-# and sign-off take the platform's via values (setRC.tcl). Every extraction
-# of either level calls this first, so the cut layers take those values, in
-# ohms.
-proc set_cut_resistance {} {
+# The technology LEF gives the cut layers no resistance. setRC.tcl's
+# set_layer_rc -via (set_kit_rc) gives them the platform's values, and
+# extraction takes them from there, so every extraction first checks them.
+proc check_cut_resistance {} {
     global kit_dir
     set text [read [open $kit_dir/setRC.tcl]]
     set cuts [regexp -all -inline -line {^set_layer_rc -via (V[0-9]+) -resistance ([0-9.Ee+-]+)} $text]
@@ -65,9 +63,13 @@ proc set_cut_resistance {} {
     foreach {line cut kohm} $cuts {
         set layer [[ord::get_db_tech] findLayer $cut]
         if {$layer eq "NULL"} { error "setRC.tcl names $cut, which the technology does not have" }
-        $layer setResistance [expr {1000.0 * $kohm}]
+        set ohm [$layer getResistance]
+        if {abs($ohm - 1000.0 * $kohm) > 0.01} {
+            error [format "%s holds %.2f ohm where setRC.tcl gives %.2f" $cut $ohm [expr {1000.0 * $kohm}]]
+        }
+        lappend values [format {%s %.1f} $cut $ohm]
     }
-    puts "cut layers take the platform's resistance: [join [lmap {line cut kohm} $cuts { format {%s %.1f} $cut [expr {1000.0 * $kohm}] }] {, }] ohm"
+    puts "cut layers: [join $values {, }] ohm"
 }
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,6 @@ source flow/ffe_tile/settings.tcl
 # patches.
 set stage $::env(EXTRACT_STAGE)
 load_stage $stage
-set_cut_resistance
+check_cut_resistance
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/$stage.spef

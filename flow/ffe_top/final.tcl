@@ -23,7 +23,7 @@ write_db  $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
-set_cut_resistance
+check_cut_resistance
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
 
