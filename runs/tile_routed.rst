@@ -67,3 +67,37 @@ the ECO 13. On the final database ``scripts/layout_checks.sh tile``
 (12.19% SLVT, 60.06% utilization, no window or running-sum register out of
 its slice), ``flow/ffe_tile/check_floorplan.tcl``,
 ``scripts/scan_shift.sh tile`` and ``make scan-shift-faults`` pass.
+
+Run 4 rebuilt the tile from an empty build folder on the flow of commit
+4890c3c (``make tile-views NUM_CORES=8``, then ``make signoff-tile
+NUM_CORES=4``), whose extraction stages set the cut layers' resistance
+once more before ``extract_parasitics``. Every figure is run 3's: -5.2 ps
+of setup at SS on the routed, extracted tile, 46 hold buffers and 289
+nets rerouted in the ECO stage, +11.0 ps of setup at SS and +11.3 ps of
+hold at FF after it, no router markers, 16.21 mW, 0.36% static drop on
+VDD. Sign-off gave SIGNOFF PASS (28 checks passed). The cut layers had
+already held the platform's resistance in every earlier run: each stage's
+``set_kit_rc`` runs ``setRC.tcl``, whose ``set_layer_rc -via`` sets them
+(17.2 ohm for V1, 0 as read from the technology LEF), and an extraction
+of the final database without the added call is byte-identical to the
+one with it. With the cut layers forced to 0 ohm the same database reads
+the following.
+
+.. table:: Table 2 Tile run 4, cut-layer resistance
+
+   ===============================  ===================  ===================
+   Figure                           Platform's values    Every cut at 0 ohm
+   ===============================  ===================  ===================
+   Setup at SS                      +11.0 ps             +11.0 ps
+   Hold at SS                       +32.7 ps             +24.7 ps
+   Hold at FF                       +11.3 ps             +12.1 ps
+   Clock latency at SS, rise        80.0 to 176.7 ps     76.6 to 171.4 ps
+   ===============================  ===================  ===================
+
+The stages now check the cut layers against ``setRC.tcl`` before each
+extraction (commit f7f99b4). ``scripts/layout_checks.sh tile`` (12.19%
+SLVT, 60.06% utilization, no slice register out of its slice),
+``scripts/scan_shift.sh tile``, ``flow/ffe_tile/check_floorplan.tcl`` and ``make
+slice-check`` pass on the final
+database. Detailed routing took 38 minutes on 8 threads and the ECO stage
+21, beside the top's synthesis and placement.

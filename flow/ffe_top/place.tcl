@@ -82,7 +82,16 @@ puts "cells with two sites of padding: [llength $padded]"
 # region in FIFO1's channel since. GPL_PAD sets another padding.
 set gpl_pad 3
 if {[info exists ::env(GPL_PAD)] && $::env(GPL_PAD) ne ""} { set gpl_pad $::env(GPL_PAD) }
-global_placement -density 0.60 -routability_driven -pad_left $gpl_pad -pad_right $gpl_pad
+#
+# The Nesterov step coefficient is capped at 1.02 (the placer's default is
+# 1.04): on the RTL of commit d939baa the default diverged (GPL-0307) in
+# the last phase after three routability iterations, with HPWL up 10.9%
+# in ten iterations. At 1.02 it converged after five, at 1.00 after six
+# with 1.4% more HPWL. GPL_MAX_PHI sets another cap.
+set gpl_phi 1.02
+if {[info exists ::env(GPL_MAX_PHI)] && $::env(GPL_MAX_PHI) ne ""} { set gpl_phi $::env(GPL_MAX_PHI) }
+global_placement -density 0.60 -routability_driven -pad_left $gpl_pad -pad_right $gpl_pad \
+    -max_phi_coef $gpl_phi
 
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
