@@ -168,10 +168,15 @@ The two clock pins are listed in the following table.
                                                    AXI4-Lite register file.
    ============  ================  ==============  ===================================
 
-The paths between the domains are timed as synchronous, with the rising
-edges of the two pins taken as coincident. An offset between the pins at the
-chip level comes out of the slack of those paths, which the block's own
-timing does not cover.
+The paths between the domains are timed as synchronous. The chip must
+deliver the rising edge of ``ctrl_clk`` at most 20 ps before or 20 ps after
+that of ``clk`` at the pins. These paths lie inside the macro and are not
+in its timing model, so the constraints carry the window on them
+(``pin_lead`` and ``pin_lag`` in ``flow/ffe_top/ffe_top.sdc``, as
+inter-clock uncertainty added to the clocks' own), and sign-off times
+every crossing at both ends of it. ``scripts/clock_window.tcl`` (``make
+clock-window``) reads the window that the routed crossings allow at SS
+and FF.
 
 Insertion from either pin to any register is limited to 595 ps on the late
 arrival, with a skew of at most 100 ps over the core (specification, section

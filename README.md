@@ -205,8 +205,9 @@ layout checks (`scripts/layout_checks.sh`: slices, Vt mix, utilization),
 the floorplan and scan checks on the final databases, the scan shift
 simulation through every chain of both levels (`scripts/scan_shift.sh`)
 and its faults, the flat clock-tree measurement (`scripts/clock_tree.sh`),
-flat timing (`scripts/flat_timing.sh`), the four-state reset check and the
-decision-to-update latency script. It runs outside CI and takes longer
+flat timing (`scripts/flat_timing.sh`), the window of offset between the
+clock pins that the crossing paths allow (`scripts/clock_window.tcl`), the
+four-state reset check and the decision-to-update latency script. It runs outside CI and takes longer
 than one working session on this machine (see the release item under
 Status).
 
