@@ -29,9 +29,11 @@ the left), made by `flow/ffe_top/image.tcl` and reduced to 16 colours.
 
 Closed: the tile (`ffe_tile`) is **signed off**. `signoff run
 signoff/ffe_tile.toml` gave SIGNOFF PASS in both modes on the routed tile
-(runs/tile_routed.rst), and a rebuild from an empty build folder at commit
-1e5501c (tile run 3) gave the same figures and SIGNOFF PASS again. The
-slice check passes on that tile's final database
+(runs/tile_routed.rst), and rebuilds from an empty build folder at
+commit 1e5501c (tile run 3) and on the flow of commit 4890c3c (tile run 4)
+gave the same figures and SIGNOFF PASS again. The tile's extractions take
+the platform's via resistances, as the top's and sign-off's do (tile run
+4 in runs/tile_routed.rst). The slice check passes on that tile's final database
 (runs/tile_slice_placement.rst). Both surviving mutants are proven
 equivalent at the top (design review, section 5).
 
