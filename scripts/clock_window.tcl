@@ -14,15 +14,25 @@ set stage 6_final
 if {[info exists ::env(WINDOW_STAGE)]} {
     set stage $::env(WINDOW_STAGE)
 }
-set spef $::env(BUILD_DIR)/$stage.spef
-if {![file exists $spef]} {
-    error "no parasitics: $spef"
-}
+
+# Extracted parasitics, or with WINDOW_ESTIMATE=1 the global route's
+# estimate of a stage before the detailed route
+set estimate [expr {[info exists ::env(WINDOW_ESTIMATE)] && $::env(WINDOW_ESTIMATE) eq "1"}]
 load_top_stage_corners $stage
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
 set_propagated_clock [all_clocks]
+if {$estimate} {
+    estimate_parasitics -global_routing
+    puts "parasitics: global-route estimate of $stage"
+} else {
+    set spef $::env(BUILD_DIR)/$stage.spef
+    if {![file exists $spef]} {
+        error "no parasitics: $spef"
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    puts "parasitics: $spef"
+}
 
 # Window in the constraints
 foreach name {pin_lead pin_lag} {
@@ -40,7 +50,8 @@ proc crossing_slack {from to check corner} {
         error "no $check path from $from to $to at $corner"
     }
     set path [lindex $paths 0]
-    return [list [expr {1e12 * [get_property $path slack]}] [get_full_name [get_property $path endpoint]]]
+    set slack [expr {[get_property $path slack] * [sta::unit_scale time] * 1e12}]
+    return [list $slack [get_full_name [get_property $path endpoint]]]
 }
 
 # A late ctrl_clk edge spends setup from ctrl_clk and hold from clk, an early
