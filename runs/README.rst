@@ -87,6 +87,10 @@ runs with a tree. The DRC column counts the router's markers.
    top zones 100 um, global rte  58abfdf  global route  -28.6      \-          -13.0    0         \-      885 array drivers sized
    top zones 100 um, route       58abfdf  route         -105.9     \-          -16.2    0         4       flow timer; 24 passes (bound)
    top zones 100 um, ECO stage   58d533d  ECO, routed   -42.0      \-          +1.3     0         2,319   two DRT-1231 restarts; bound
+   tile routed, run 4            4890c3c  sign-off      +11.0      0           +11.3    0         0       SIGNOFF PASS, same as run 3
+   top mended search, placement  4c103cb  placement     -10.0      -60.5       +33.0    \-        \-      29,043 cells synthesized
+   top mended search, tree       9fa780f  clock tree    -37.0      \-          +8.9     \-        \-      2,043 hold buffers
+   top mended search, GRT        9fa780f  global route  -42.1      \-          +1.5     0         \-      window lead 23.5, lag -1.3
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
@@ -97,7 +101,8 @@ Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
 ``top_padded_route.rst``, ``top_routability_route.rst``,
 ``top_retimed_route.rst``, ``top_corner_route.rst``,
 ``top_lane_route.rst``, ``top_drive_route.rst``,
-``top_zone_route.rst``, ``tile_release_bars.rst``. Layout
+``top_zone_route.rst``, ``top_mended_search.rst``,
+``tile_release_bars.rst``. Layout
 pictures: ``ffe_tile_placed.png``,
 ``ffe_tile_routed.png``, ``ffe_top_placed.png``, ``ffe_top_routed.png``
 (the rerouted top), ``ffe_top_west_routed.png`` (the revised top's

@@ -95,7 +95,7 @@ the following.
    ===============================  ===================  ===================
 
 The stages now check the cut layers against ``setRC.tcl`` before each
-extraction (commit f7f99b4). ``scripts/layout_checks.sh tile`` (12.19%
+extraction (commit ad631fe). ``scripts/layout_checks.sh tile`` (12.19%
 SLVT, 60.06% utilization, no slice register out of its slice),
 ``scripts/scan_shift.sh tile``, ``flow/ffe_tile/check_floorplan.tcl`` and ``make
 slice-check`` pass on the final
