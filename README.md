@@ -180,6 +180,18 @@ Open, in the order they come next:
   session on this machine (tile 43 minutes, the top's detailed route 95
   minutes and its ECO stage 95 minutes on 14 threads, DRC about an hour
   on six jobs).
+- The search after a mute: a muted cluster's dwell counters now hold at
+  zero, but they count again from the cycle the mute ends, while the
+  cluster can adapt only once its windows and sign histories refill
+  (about 20 cycles for C1), so with a short `SEARCH_DWELL` a tile can
+  still expire on a slot it never adapted on; the same holds after any
+  move. A software DELAYk change keeps the visited slots, and a mute does
+  not hold back a step: with C1 fully visited and its step refused at
+  delays 5, 6 and 20, a write of DELAY1 = 4 lets C1 step back to 5 at once,
+  inside the mute (model trial; specification 6.6 states the kept slots).
+- Bench case `search_dwell` fails in vector generation at TAPS_PER_TILE = 2
+  and 3 (an expectation of its first phase), before and after commit
+  d939baa; the project's tile size is 1, where it passes.
 - Sign-off's bench takes at most twelve runs, so four cases
   (`search_dwell`, `search_written_tap`, `delay_settle`, `search_mute`)
   run outside it, in `make bench-extra` under `make ci`. Sign-off's
