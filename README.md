@@ -71,6 +71,18 @@ again each time, and ended at its bound of 12 passes with 2,319 markers,
 timer reads -42.0 ps at SS and +1.3 ps of hold at FF on its final
 database's extraction, but with those markers the result is not usable
 for sign-off, and no sign-off check has run on the build.
+
+The RTL of commit d939baa mends three defects of the search controller
+and the depth steps (see RTL freeze). The top on it, build `ffe_top`
+(tile run 4's views, the 20 ps window between the clock pins in the
+constraints, flow of commit 9fa780f), is placed at -10.0 ps, its clock
+tree built at -37.0 ps at SS and +8.9 ps of hold at FF after repair, and
+globally routed without overflow at -42.1 ps and +1.5 ps
+(runs/top_mended_search.rst). Its detailed route had passed ROUTE_STATE
+when the session's time ran out, so no routed top exists on this RTL and
+no sign-off check has run on it. On the global route's estimate the
+crossings between the clock domains allow `ctrl_clk` up to 23.5 ps before
+`clk` but need it to lead by 1.3 ps, so the 20 ps window is not met.
 The tile passes signoff's release bars (`make release-tile`,
 runs/tile_release_bars.rst).
 
@@ -82,14 +94,14 @@ the run and the commit that made it.
 | Throughput | 24 symbols per cycle | 24.000 | bench `workload`, tile sign-off run, commit a99cd3a |
 | Cursor latency, sample port to decision port | at most 14 cycles | 12 (cursor in tile 12) | same run |
 | Decision to tap update, farthest tile | at most 9 cycles | 5 in every tile | `scripts/update_latency.sh`, commit 55faa75 |
-| Tile setup slack at SS, routed and extracted | met | +11.0 ps | tile sign-off, runs/tile_routed.rst (run 2, commit a99cd3a; run 3, commit 1e5501c, the same) |
+| Tile setup slack at SS, routed and extracted | met | +11.0 ps | tile sign-off, runs/tile_routed.rst (run 2, commit a99cd3a; runs 3 and 4, commits 1e5501c and 4890c3c, the same) |
 | Tile hold slack at FF | met | +11.3 ps | same run |
 | Tile clock insertion | at most 200 ps | 80 to 177 ps at SS (flow estimate on extraction) | runs/tile_routed.rst, commit a99cd3a |
-| Tile power (workload) | | 16.21 mW | tile sign-off, run 3, commit 1e5501c |
-| Tile static IR drop | 1% | passes sign-off's `ir` | tile sign-off, run 3, commit 1e5501c |
+| Tile power (workload) | | 16.21 mW | tile sign-off, runs 3 and 4, commits 1e5501c and 4890c3c |
+| Tile static IR drop | 1% | 0.36% (2.52 mV), passes sign-off's `ir` | tile sign-off, run 4, commit 4890c3c |
 | Tile size | 27,000 cells planned | 22,440 synthesized | tile sign-off, run 3, commit 1e5501c |
 | Tile outline 2:1, 58% start | | 102.6 x 51.3 um, 57.5% | runs/tile_placed_timing.rst, commit e91a45a |
-| SLVT share | at most 32% | tile 12.19% | `scripts/layout_checks.sh tile` on the final database, tile run 3, commit 1e5501c |
+| SLVT share | at most 32% | tile 12.19% | `scripts/layout_checks.sh tile` on the final database, tile runs 3 and 4, commits 1e5501c and 4890c3c |
 | Top setup slack at SS, routed | met | -51.6 ps, 72 of 17,219 endpoints (`u_search/slot[36]` through the search controller's logic to `u_core_regs/offset[25]`, capture clock 70 ps ahead of launch); passes at TT and FF; build j read -114.1 ps | top sign-off `--only slack,clocks,electrical,...` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
 | Top hold slack | met | passes at every corner (build j: +4.6 ps at FF) | same run |
 | Top slew (electrical) | 320 ps | 443 pins over at SS (worst 0.812 ns), 147 at TT, 139 at FF, on wires over the tile array (267 behind an unsized INVx1 or INVx2); 1 pin over its capacitance limit (94.8 fF against 92.16) | same run |
@@ -97,7 +109,7 @@ the run and the commit that made it.
 | Top router markers | 0 | 1 after 24 passes (the stage's bound; M4 spacing at tile 8's edge); 52 after the ECO stage's 12 (its bound), 45 in one spot of the core-side register file; build `ffe_top_u100`'s detailed route: 4 after 24 passes (its bound), all at tiles' west edges, none in the north band | build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440); build `ffe_top_u100` before its ECO stage (runs/top_zone_route.rst; flow 58abfdf) |
 | Top DRC | none | 10 markers in two rules (M4.AUX.3 4, M4.S.2 6), all at the ECO route's markers (the north band's spot and tile 8's corner); build j: 12 at tile 0's corner | sign-off `--only drc` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440), 505 of 2,523 windows, 82 minutes on six jobs |
 | Top LVS | clean | 8 shorts, each at one of the ECO route's short markers; opens, ports and the GDS's wires pass | sign-off `--only lvs` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
-| Top global route | no overflow | no overflow: -15.3 ps at SS and +0.4 ps at FF after repair on build `ffe_top_l`; -9.5 ps and +6.3 ps with the band-to-band nets on M5 to M7 (trial build `ffe_top_lb`); -31.7 ps and -1.2 ps without repair on the RTL of commit 132bddc (build `ffe_top_m`); -29.0 ps and -2.2 ps with the drivers of the nets over the array sized (trial build `ffe_top_o`, commit 51bb440); -28.6 ps and -13.0 ps on the padded placement with the clock zones by side (build `ffe_top_u100`, commit 58abfdf) | runs/top_lane_route.rst (commits f28a3fc, 1eed805 and 45ba25e); runs/top_zone_route.rst |
+| Top global route | no overflow | no overflow: -15.3 ps at SS and +0.4 ps at FF after repair on build `ffe_top_l`; -9.5 ps and +6.3 ps with the band-to-band nets on M5 to M7 (trial build `ffe_top_lb`); -31.7 ps and -1.2 ps without repair on the RTL of commit 132bddc (build `ffe_top_m`); -29.0 ps and -2.2 ps with the drivers of the nets over the array sized (trial build `ffe_top_o`, commit 51bb440); -28.6 ps and -13.0 ps on the padded placement with the clock zones by side (build `ffe_top_u100`, commit 58abfdf); -42.1 ps and +1.5 ps on the RTL of commit d939baa (build `ffe_top`, flow 9fa780f) | runs/top_lane_route.rst (commits f28a3fc, 1eed805 and 45ba25e); runs/top_zone_route.rst; runs/top_mended_search.rst |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
 | Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440); tile: run 3, commit 1e5501c) |
@@ -105,8 +117,8 @@ the run and the commit that made it.
 | Flat setup, hold and slew at the tiles' pins | met | -51.6 ps at SS (76 endpoints); hold +1.0 ps at FF, passes; 2,878 pins inside the tiles over their slew limit at SS (worst 1,185.0 ps), 1,959 at FF | `scripts/flat_timing.sh` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
 | Top SLVT share | at most 32% | 20.50% of the top's own cells | `scripts/layout_checks.sh top` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst, commit 89cfd3d |
-| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels, on the retimed RTL too (top 29 of 30 and 20 of 20 in control); the same two survivors, both proven equivalent at the top | `signoff run --only mutants` in `make ci` (run of the test command on commit e754792); `verify/equivalence/run.sh` (design review, section 5; commit a6b3ef2) |
-| Coverage (90% lines and branches) | | PASS (top, retimed RTL: 547 of 548 lines, 211 of 213 branches) | `signoff run --only coverage` in `make ci` (run of the test command on commit e754792) |
+| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels on the RTL of commit d939baa: top 28 of 30 and 18 of 20 in control, tile 29 of 30 and 20 of 20. Top survivors: mutant 11 (foot 0 out of reset, proven equivalent, design review section 5), and three without a test yet: 26 (`u_search` slots held at their start slot), 91 and 100 (the new five-cycle flag of tiles 3 and 9) | `signoff run --only mutants` in `make ci` (CI run of the test command on a clean clone of commit 019d6ea) |
+| Coverage (90% lines and branches) | | PASS (top, RTL of commit d939baa: 583 of 584 lines, 228 of 230 branches) | `signoff run --only coverage` in `make ci` (CI run on a clean clone of commit 019d6ea) |
 
 Figures at the top rest on the tile's timing model and on the SRAM's
 typical-only view (derated 10%), so they are estimates until the flat
@@ -114,6 +126,14 @@ scripts below confirm them.
 
 Open, in the order they come next:
 
+- The top on the RTL of commit d939baa (build `ffe_top`,
+  runs/top_mended_search.rst): its detailed route, ECO stage and
+  sign-off in parts (DRC, LVS, `scripts/flat_timing.sh`,
+  `scripts/clock_tree.sh`, `make clock-window`) are still to run. Its
+  global route reads -42.1 ps at SS, led by the search controller's slot
+  registers to the offsets with the capture clock 72.6 ps ahead, and the
+  register file's requests to the offsets miss the 20 ps lag of the clock
+  pins' window by 21.3 ps.
 - The ECO stage of build `ffe_top_u100` (runs/top_zone_route.rst): its
   route stopped at the start of its third pass on a scan input pin
   without an access point (DRT-1231; `tap_clear[8]`'s SE, then
@@ -124,9 +144,8 @@ Open, in the order they come next:
   2,319 markers, 1,535 in the north band at x 310 to 380 um, where the
   detailed route before it had none; whether the stage's 721 hold
   buffers and 245 slew buffers or the retries' wide unrouting filled the
-  band was not traced. Next: trace that, then rerun the stage on the
-  route of build `ffe_top_u100` (kept in the build folder), and sign off
-  its result in parts with DRC, LVS and the flat scripts.
+  band was not traced. The build folder was lost with the machine, so
+  the trace needs the new build's route.
 - Router markers: the detailed route of build `ffe_top_u100` ends at its
   bound with 4 markers, each between a top-level wire and a tile's own
   obstruction at the tile's west edge (tiles 4, 7 and 8; M2, M4 and M6),
@@ -192,6 +211,14 @@ Open, in the order they come next:
 - Bench case `search_dwell` fails in vector generation at TAPS_PER_TILE = 2
   and 3 (an expectation of its first phase), before and after commit
   d939baa; the project's tile size is 1, where it passes.
+- Three mutants of the top survive sign-off's twelve bench runs on the
+  RTL of commit d939baa (mutants check of the CI run on commit 019d6ea):
+  26 (`u_search`'s slot registers held at their start slot, line 269), 91
+  (bit 0 of tile 3's five-cycle counter stuck at 0 in its decrement, which
+  shortens the flag to three cycles) and 100 (tile 9's flag and counter
+  left out of reset). The bench cases that exercise the flag
+  (`search_written_tap`) are outside sign-off's list; each survivor still
+  needs a test in a listed run.
 - Sign-off's bench takes at most twelve runs, so four cases
   (`search_dwell`, `search_written_tap`, `delay_settle`, `search_mute`)
   run outside it, in `make bench-extra` under `make ci`. Sign-off's
