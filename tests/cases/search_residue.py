@@ -1,9 +1,9 @@
 # ============================================================================
 # search_residue.py
-# Search of residues, the C1 step and held C0 slots
+# Search of residues, held steps and C0 slot moves
 # ============================================================================
 
-from harness import (ADAPT_ENABLE, CURSOR_DELAY, DELAY, MU, OFFSET, ROW, SEARCH_DWELL,
+from harness import (ADAPT_ENABLE, CURSOR_DELAY, DELAY, MU, OFFSET, PAIRING, ROW, SEARCH_DWELL,
                      SEARCH_ENABLE, SEARCH_THRESHOLD, STATUS, TAP, TAP_CLEAR, TILE_ENABLE,
                      accumulator, cluster_tiles, equalizer_targets, lane_channel)
 
@@ -34,6 +34,32 @@ def c1_even_move(trial):
         moved = trial.run_until(lambda: c1_slots(trial) != slots, 200, "C1 move")
         if moved % 2 == 0:
             return moved
+
+
+def free_slot(bench, tile, slot):
+    """Next slot after the given one that no other tile of the cluster holds."""
+    held = {bench.model.slot(other) for other in cluster_tiles(3 - tile // 4) if other != tile}
+    count = 24 // bench.T
+    ahead = [(slot + step) % count for step in range(1, count)]
+    return next(candidate for candidate in ahead if candidate not in held)
+
+
+def c3_paired_step(bench, delay3):
+    """Line at which C3 steps once a DELAY2 raise, timed ahead of its step, has paired."""
+    bench.set_delays((bench.model.delay(1), bench.model.delay(2), delay3))
+    bench.write(SEARCH_ENABLE, 1 << 3)
+    trial = bench.fork()
+    alone = trial.run_until(lambda: trial.model.delay(3) != delay3, 600, "C3 step")
+
+    raised = bench.model.delay(2) + 1
+    start, _ = bench.write_start(DELAY(2), raised, alone - 40)
+    bench.wait(bench.post_write(DELAY(2), raised, at=start))
+    bench.expect(bench.status() & PAIRING, "no pairing after the DELAY2 raise")
+    trial = bench.fork()
+    stepped = trial.run_until(lambda: trial.model.delay(3) != delay3, 200,
+                              "C3 step after the pairing")
+    bench.expect(stepped > alone, "C3 stepped inside the pairing")
+    return stepped
 
 
 def c0_moves(bench, weak, strong, moves):
@@ -201,3 +227,34 @@ def scenario(bench):
                      f"tile 12 holds {bench.model.tap(12, 0)} at a dwell of {dwell}")
         bench.read(TAP(12, 0), expect_data=written)
         bench.read(OFFSET(12), expect_data=bench.model.offset(12))
+
+    # Tile 15 moved twice. Each move starts from the slot of the one before.
+    bench.write(ADAPT_ENABLE, 0)
+    bench.write(SEARCH_DWELL, 16)
+    first = free_slot(bench, 15, bench.model.slot(15))
+    c0_moves(bench, [15], [12, 13, 14], [(15, first), (15, free_slot(bench, 15, first))])
+    bench.read(OFFSET(15), expect_data=bench.model.slot_offset(15, bench.model.slot(15)))
+
+    # C3 held ready by a pairing, with DELAY3 chosen so that it steps two
+    # lines after an even cycle, the only cycles in which a write can land
+    bench.write(SEARCH_DWELL, 20)
+    for delay3 in (63, 62):
+        stepped = c3_paired_step(bench.fork(), delay3)
+        if stepped % 2 == 0:
+            break
+    bench.expect(stepped % 2 == 0, "C3 never steps two lines after an even cycle")
+    stepped = c3_paired_step(bench, delay3)
+
+    # Tap write four cycles ahead of the step. The written tile must not count
+    # as weak until its strength register shows the write, so the tap is kept.
+    ahead = stepped - 2 - 4
+    start, landing = bench.write_start(TAP(3, 0), STRONG, ahead)
+    bench.expect(landing == ahead, "no write reaches four cycles ahead of the C3 step")
+    bench.wait(bench.post_write(TAP(3, 0), STRONG, at=start))
+    bench.run(80)
+    bench.expect(bench.model.tap(3, 0) == STRONG, "TAP3_0 cleared by a C3 step")
+    bench.expect(bench.model.delay(3) == delay3,
+                 f"C3 stepped to {bench.model.delay(3)} with a strong tile")
+    bench.read(TAP(3, 0), expect_data=STRONG)
+    bench.read(DELAY(3), expect_data=delay3)
+    bench.write(SEARCH_ENABLE, 0)
