@@ -506,8 +506,9 @@ The findings are listed in the following table.
 ==========================
 
 Of the mutants that survive the sign-off command's check, one at each level
-changes a reset and is treated here. The top's other survivors on the RTL
-of commit d939baa (26, 91 and 100) still need tests. The tile survivor is mutant 29 of the tile's run,
+changes a reset and is treated here. The top's mutant 100 on the RTL of
+commit d939baa, which leaves one five-cycle counter of the search
+controller out of reset, is a third reset survivor and has no proof. The tile survivor is mutant 29 of the tile's run,
 ``rtl/ffe_tile_window.v:49: bit 0 of a constant inverted in 'if (reset)
 begin', in the logic of window.slice[19].row2 (Yosys's $mux, pin B, bit 0 of
 6)``. It resets bit 0 of sample 19 in window row 2 to one. The top survivor is

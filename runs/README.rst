@@ -91,6 +91,7 @@ runs with a tree. The DRC column counts the router's markers.
    top mended search, placement  4c103cb  placement     -10.0      -60.5       +33.0    \-        \-      29,043 cells synthesized
    top mended search, tree       9fa780f  clock tree    -37.0      \-          +8.9     \-        \-      2,043 hold buffers
    top mended search, GRT        9fa780f  global route  -42.1      \-          +1.5     0         \-      window lead 23.5, lag -1.3
+   top mended search, route      9fa780f  route         \-         \-          \-       0         3,581   stopped in its fourth pass
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,

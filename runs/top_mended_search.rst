@@ -106,3 +106,16 @@ So on the global route ``ctrl_clk`` may come up to 23.5 ps before
 offsets miss the 20 ps lag, and ``make clock-window`` fails. The ECO
 stage, which repairs setup on the extracted route, has not run on this
 build.
+
+Detailed route
+--------------
+
+The detailed route (14 threads) left 23,088 markers after its first pass,
+5,042 after its second and 3,581 after its third (build
+``ffe_top_u100``: 22,812 and 4,937 after its first two, 395 after its
+fourth). The first pass took about 45 minutes beside a CI run, the second
+about 30. The route was stopped in its fourth pass at 2,081 markers, to
+leave the machine to the bench and CI runs before the session's end, and
+its database was not kept. No final database, GDS or sign-off check
+exists for this build, and ``make clock-window`` has not run on a routed
+top.

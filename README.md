@@ -78,9 +78,11 @@ and the depth steps (see RTL freeze). The top on it, build `ffe_top`
 constraints, flow of commit 9fa780f), is placed at -10.0 ps, its clock
 tree built at -37.0 ps at SS and +8.9 ps of hold at FF after repair, and
 globally routed without overflow at -42.1 ps and +1.5 ps
-(runs/top_mended_search.rst). Its detailed route had passed ROUTE_STATE
-when the session's time ran out, so no routed top exists on this RTL and
-no sign-off check has run on it. On the global route's estimate the
+(runs/top_mended_search.rst). Its detailed route was stopped in its
+fourth pass, after 23,088, 5,042 and 3,581 markers in its first three
+(build `ffe_top_u100`: 22,812 and 4,937 in its first two), to leave the
+machine to the test runs before the session's end, so no routed top
+exists on this RTL and no sign-off check has run on it. On the global route's estimate the
 crossings between the clock domains allow `ctrl_clk` up to 23.5 ps before
 `clk` but need it to lead by 1.3 ps, so the 20 ps window is not met.
 The tile passes signoff's release bars (`make release-tile`,
@@ -117,7 +119,7 @@ the run and the commit that made it.
 | Flat setup, hold and slew at the tiles' pins | met | -51.6 ps at SS (76 endpoints); hold +1.0 ps at FF, passes; 2,878 pins inside the tiles over their slew limit at SS (worst 1,185.0 ps), 1,959 at FF | `scripts/flat_timing.sh` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
 | Top SLVT share | at most 32% | 20.50% of the top's own cells | `scripts/layout_checks.sh top` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst, commit 89cfd3d |
-| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels on the RTL of commit d939baa: top 28 of 30 and 18 of 20 in control, tile 29 of 30 and 20 of 20. Top survivors: mutant 11 (foot 0 out of reset, proven equivalent, design review section 5), and three without a test yet: 26 (`u_search` slots held at their start slot), 91 and 100 (the new five-cycle flag of tiles 3 and 9) | `signoff run --only mutants` in `make ci` (CI run of the test command on a clean clone of commit 019d6ea) |
+| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels on the RTL of commit d939baa: top 28 of 30 and 18 of 20 in control, tile 29 of 30 and 20 of 20 (CI run on commit 019d6ea). Top survivors then: mutant 11 (foot 0 out of reset, proven equivalent, design review section 5), 26 and 91, which bench case `search_residue` catches from commit b3f6f5f, and 100 (tile 9's five-cycle counter out of reset), which no port can see after a legal reset (not proven) | `signoff run --only mutants` in `make ci` (CI runs of the test command on clean clones of commits 019d6ea and CI_COMMIT) |
 | Coverage (90% lines and branches) | | PASS (top, RTL of commit d939baa: 583 of 584 lines, 228 of 230 branches) | `signoff run --only coverage` in `make ci` (CI run on a clean clone of commit 019d6ea) |
 
 Figures at the top rest on the tile's timing model and on the SRAM's
@@ -211,14 +213,10 @@ Open, in the order they come next:
 - Bench case `search_dwell` fails in vector generation at TAPS_PER_TILE = 2
   and 3 (an expectation of its first phase), before and after commit
   d939baa; the project's tile size is 1, where it passes.
-- Three mutants of the top survive sign-off's twelve bench runs on the
-  RTL of commit d939baa (mutants check of the CI run on commit 019d6ea):
-  26 (`u_search`'s slot registers held at their start slot, line 269), 91
-  (bit 0 of tile 3's five-cycle counter stuck at 0 in its decrement, which
-  shortens the flag to three cycles) and 100 (tile 9's flag and counter
-  left out of reset). The bench cases that exercise the flag
-  (`search_written_tap`) are outside sign-off's list; each survivor still
-  needs a test in a listed run.
+- Mutant 100 of the top (tile 9's five-cycle counter left out of reset,
+  its flag reset) survives the bench: the counter runs down within the
+  eight cycles of a legal core reset, so no port can see it. This rests
+  on reasoning and seven seeds, not on a proof.
 - Sign-off's bench takes at most twelve runs, so four cases
   (`search_dwell`, `search_written_tap`, `delay_settle`, `search_mute`)
   run outside it, in `make bench-extra` under `make ci`. Sign-off's
