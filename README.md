@@ -119,8 +119,8 @@ the run and the commit that made it.
 | Flat setup, hold and slew at the tiles' pins | met | -51.6 ps at SS (76 endpoints); hold +1.0 ps at FF, passes; 2,878 pins inside the tiles over their slew limit at SS (worst 1,185.0 ps), 1,959 at FF | `scripts/flat_timing.sh` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
 | Top SLVT share | at most 32% | 20.50% of the top's own cells | `scripts/layout_checks.sh top` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst, commit 89cfd3d |
-| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels on the RTL of commit d939baa: top 28 of 30 and 18 of 20 in control, tile 29 of 30 and 20 of 20 (CI run on commit 019d6ea). Top survivors then: mutant 11 (foot 0 out of reset, proven equivalent, design review section 5), 26 and 91, which bench case `search_residue` catches from commit b3f6f5f, and 100 (tile 9's five-cycle counter out of reset), which no port can see after a legal reset (not proven) | `signoff run --only mutants` in `make ci` (CI runs of the test command on clean clones of commits 019d6ea and CI_COMMIT) |
-| Coverage (90% lines and branches) | | PASS (top, RTL of commit d939baa: 583 of 584 lines, 228 of 230 branches) | `signoff run --only coverage` in `make ci` (CI run on a clean clone of commit 019d6ea) |
+| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels on the RTL of commit d939baa: top 29 of 30 and 19 of 20 in control, tile 29 of 30 and 20 of 20. Top survivors: mutant 11 (foot 0 out of reset, proven equivalent, design review section 5) and 100 (tile 9's five-cycle counter out of reset), which no port can see after a legal reset (not proven). The run on commit 019d6ea had also left 26 and 91, which bench case `search_residue` catches from commit b3f6f5f | `signoff run --only mutants` in `make ci` (CI run of the test command on a clean clone of commit 42aea61) |
+| Coverage (90% lines and branches) | | PASS (top, RTL of commit d939baa: 583 of 584 lines, 228 of 230 branches) | `signoff run --only coverage` in `make ci` (CI runs on clean clones of commits 019d6ea and 42aea61) |
 
 Figures at the top rest on the tile's timing model and on the SRAM's
 typical-only view (derated 10%), so they are estimates until the flat
@@ -274,7 +274,9 @@ commit 4f6cb10 at the lowest priority beside a 12-thread ECO run, and
 route for most of it, 17.9 minutes at commit 6bb758b, 20.6 minutes at commit c119784 at the
 lowest priority beside a six-job DRC run and a global route, 21.0
 minutes at commit d95835f, 19.4 minutes at commit 3a6b2bd, and 21.7
-minutes at commit 071d536 (CI PASS each). It runs the reference model's tests, generates the bench
+minutes at commit 071d536, 71.3 minutes at commit 019d6ea beside the
+top's placement and detailed route, and 37.9 minutes at commit 42aea61
+(CI PASS each). It runs the reference model's tests, generates the bench
 vectors from the model, and runs `signoff run --only lock,design,bench`,
 the four bench runs outside sign-off's list (`make bench-extra`),
 `--only coverage` and `--only mutants` at both levels, the four-state reset
