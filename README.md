@@ -34,8 +34,9 @@ commit 1e5501c (tile run 3) and on the flow of commit 4890c3c (tile run 4)
 gave the same figures and SIGNOFF PASS again. The tile's extractions take
 the platform's via resistances, as the top's and sign-off's do (tile run
 4 in runs/tile_routed.rst). The slice check passes on that tile's final database
-(runs/tile_slice_placement.rst). Both surviving mutants are proven
-equivalent at the top (design review, section 5).
+(runs/tile_slice_placement.rst). The tile's surviving mutant and the
+top's mutant 11 are proven equivalent at the top (design review, section
+5); the top's mutant 100 is not proven.
 
 Open: the top (`ffe_top`) is **not signed off**, and release 1.0 has not
 been made. The latest top taken through its ECO stage to GDS is build
