@@ -119,5 +119,6 @@ corner on that build's route), and ``ffe_top_lane_routed.png`` and
 ``ffe_top_l_corner.png`` (the route with C3's foot west of the array),
 ``ffe_top_drive_routed.png`` (the flags RTL after its ECO stage), and
 ``ffe_top_zone_routed.png`` (build ``ffe_top_u100``'s detailed route,
-before its ECO stage). The sign-off figures that ``signoff run --record`` keeps are in
+before its ECO stage), and ``ffe_top_mended_placed.png`` (the placement
+density of build ``ffe_top`` on the RTL of commit d939baa). The sign-off figures that ``signoff run --record`` keeps are in
 ``signoff.csv``.

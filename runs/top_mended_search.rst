@@ -33,7 +33,9 @@ diverged in its last phase after three routability iterations::
 with the top-level HPWL up 10.9% in its last ten iterations. The same
 scan database converged at a cap of 1.02 (five routability iterations,
 legalized HPWL 992,913 um) and at 1.00 (six, 1,006,805 um), and the stage
-now caps the coefficient at 1.02 (commit 4c103cb). The timing stage read
+now caps the coefficient at 1.02 (commit 4c103cb). The placement density of the
+result is ``ffe_top_mended_placed.png`` (``flow/ffe_top/image.tcl`` with
+``IMAGE_STAGE=3_1_place_gp``, reduced to 16 colours). The timing stage read
 -10.0 ps of setup (TNS -60.5 ps) and +33.0 ps of hold on ideal clocks.
 
 Clock tree
