@@ -292,6 +292,38 @@ if {[info exists ::env(GRT_CROSSING)] && $::env(GRT_CROSSING)} {
     global_route_lifted $lifted -end_incremental -allow_congestion
 }
 
+# The router then routes every signal net again on its global-route guides
+# (those of the global route stage, and the incremental route's for the
+# nets it rerouted above), and only the clock nets keep their wires, so
+# that the balanced tree stays as extracted. On build ffe_top_u100 a route
+# of the changed nets and their neighbours alone stopped twice on a pin
+# without an access point (DRT-1231), and after its retries had unrouted
+# wider areas it ended at its bound of 12 passes with 2,319 markers, 1,535
+# of them in the north band, where the route before it had none
+# (runs/top_zone_route.rst); the full route of that die ended at 4 markers.
+# ECO_ROUTE=changed routes only the changed nets and their neighbours.
+set eco_route full
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} { set eco_route $::env(ECO_ROUTE) }
+if {$eco_route ni {full changed}} { error "ECO_ROUTE is full or changed, not $eco_route" }
+if {$eco_route eq "full"} {
+    set cleared 0
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
+    }
+    if {[llength $unguided]} {
+        error "nets without global-route guides: [llength $unguided] ([lrange $unguided 0 4])"
+    }
+    puts "signal nets unrouted for the full route: $cleared"
+}
+
 # Should the router still stop on a pin without an access point (DRT-1231),
 # the nets of every cell within 3 um of a changed cell lose their wires and
 # the route runs again, and then those of every cell within 3 um of the
@@ -303,8 +335,9 @@ if {[info exists ::env(GRT_CROSSING)] && $::env(GRT_CROSSING)} {
 # about 400 by the seventh iteration and then changed little at 2.5 minutes
 # an iteration, so the ECO's route is bounded at 12.
 # ECO_ROUTE_END_ITER sets a lower bound for a route that starts with
-# markers left by its detailed route, whose passes then cover the die.
-set end_iter 12
+# markers left by its detailed route, whose passes then cover the die. The
+# full route takes the detailed route stage's bound of 24.
+set end_iter [expr {$eco_route eq "full" ? 24 : 12}]
 if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
     set end_iter $::env(ECO_ROUTE_END_ITER)
 }
