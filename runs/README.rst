@@ -91,7 +91,8 @@ runs with a tree. The DRC column counts the router's markers.
    top mended search, placement  4c103cb  placement     -10.0      -60.5       +33.0    \-        \-      29,043 cells synthesized
    top mended search, tree       9fa780f  clock tree    -37.0      \-          +8.9     \-        \-      2,043 hold buffers
    top mended search, GRT        9fa780f  global route  -42.1      \-          +1.5     0         \-      window lead 23.5, lag -1.3
-   top mended search, route      9fa780f  route         \-         \-          \-       0         3,581   stopped in its fourth pass
+   top mended search, route 1    9fa780f  route         \-         \-          \-       0         3,581   stopped in its fourth pass
+   top mended search, route 2    9fa780f  sign-off      -76.1      -12,220     -9.1     0         1       parts; 24 passes (bound), no ECO
    ============================  =======  ============  =========  ==========  =======  ========  ======  ============================
 
 Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
@@ -120,5 +121,7 @@ corner on that build's route), and ``ffe_top_lane_routed.png`` and
 ``ffe_top_drive_routed.png`` (the flags RTL after its ECO stage), and
 ``ffe_top_zone_routed.png`` (build ``ffe_top_u100``'s detailed route,
 before its ECO stage), and ``ffe_top_mended_placed.png`` (the placement
-density of build ``ffe_top`` on the RTL of commit d939baa). The sign-off figures that ``signoff run --record`` keeps are in
+density of build ``ffe_top`` on the RTL of commit d939baa), and
+``ffe_top_mended_routed.png`` (the same build's detailed route, final
+database built without its ECO stage). The sign-off figures that ``signoff run --record`` keeps are in
 ``signoff.csv``.

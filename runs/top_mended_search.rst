@@ -112,12 +112,123 @@ build.
 Detailed route
 --------------
 
-The detailed route (14 threads) left 23,088 markers after its first pass,
-5,042 after its second and 3,581 after its third (build
-``ffe_top_u100``: 22,812 and 4,937 after its first two, 395 after its
-fourth). The first pass took about 45 minutes beside a CI run, the second
-about 30. The route was stopped in its fourth pass at 2,081 markers, to
-leave the machine to the bench and CI runs before the session's end, and
-its database was not kept. No final database, GDS or sign-off check
-exists for this build, and ``make clock-window`` has not run on a routed
-top.
+A first detailed route (14 threads) was stopped in its fourth pass, after
+23,088, 5,042 and 3,581 markers, to leave the machine to the bench and CI
+runs, and its database was not kept. The second (12 threads, the stage's
+bound of 24 passes, from the same global route) ran 4.2 hours at a peak of
+33.6 GB and ended at its bound with one marker:
+
+.. table:: Table 3 Router markers and time by pass
+
+   ==========  ==========  ===========  ==============
+   Pass        Markers     Minutes      ffe_top_u100
+   ==========  ==========  ===========  ==============
+   0           23,088      55.5         22,812
+   1           5,042       60.4         4,937
+   2           3,581       13.6         \-
+   3           584         9.0          395
+   4, 5        184, 94     4.7, 4.4     \-
+   6 to 8      68, 66, 66  23.8, 15.9,  51 (pass 6)
+                           14.5
+   9 to 12     22 to 15    5.3 to 11.7  13 (pass 10)
+   13 to 15    9           0.7 to 3.3   4 (pass 13)
+   16 to 23    1           0 to 2.9     4
+   ==========  ==========  ===========  ==============
+
+From the sixth pass on the router runs guide-tile and stubborn-tile
+passes; the guide-tile passes took 8.9 to 23.8 minutes each while 15 to 68
+markers were left. The one marker left is a short on M6 between the clock
+net of tile 8 (``u_tile_08_clk_tap_net``) and the tile's own obstruction
+at its west edge (x 435.55 um, y 49.09 um), where build ``ffe_top_u100``
+also kept an M6 short (``c1_row_data[88]``). The north band has none.
+
+Route without ECO
+-----------------
+
+The ECO stage, whose route on this machine would take about as long as
+the detailed route, did not run. The final database and GDS were built
+from the route (``TOP_FINAL_SOURCE=5_2_route``, ``flow/ffe_top/final.tcl``
+with its own extraction), and sign-off ran in parts on them. The picture
+is ``ffe_top_mended_routed.png`` (``flow/ffe_top/image.tcl`` with
+``IMAGE_STAGE=6_final``, reduced to 16 colours).
+
+.. table:: Table 4 Sign-off in parts on the route without ECO
+
+   ==================================  ==================================================
+   Check                               Result
+   ==================================  ==================================================
+   slack                               setup -76.1 ps at SS, 466 of 17,347 endpoints,
+                                       -12.22 ns in all (``u_axi_regs/search_dwell[13]``
+                                       to ``u_core_regs/offset[0]``, ``ctrl_clk`` to
+                                       ``clk``); hold -9.1 ps at FF on 8 endpoints
+                                       (``u_axi_regs/core_rst_n`` to ``core_view_n``)
+                                       and -0.3 ps at TT on 1 (``u_fifo_1/read_data[6]``
+                                       to FIFO 2's macro)
+   electrical                          285 pins over the 0.32 ns slew at SS (worst
+                                       0.750 ns, ``u_foot_0/wire3590/A``), 168 at TT,
+                                       159 at FF; 102 of the SS pins in the core-side
+                                       register file, 69 in the feet, 27 in the slicer;
+                                       capacitance passes
+   clocks                              passes (build ``ffe_top_m``: 65.23 ps of clock-pin
+                                       slew at TT)
+   crossings, corners, parasitics,     pass
+   constrained, exceptions, sdc
+   lvs                                 passes (1,103 s)
+   structure, design, placement,       pass
+   grid, macros
+   antenna                             not applicable: the kit has no antenna rules
+   routing, size, lock                 not finished: the part was still in its
+                                       routing check (21 windows done after 75
+                                       minutes) when this record was written
+   drc                                 not run (about 80 minutes at six jobs)
+   ==================================  ==================================================
+
+The flow's timer on the final database's extraction reads -76.1 ps at SS
+and -9.1 ps of hold at FF (``flow/ffe_top/final.tcl``), against -105.9
+and -16.2 ps on build ``ffe_top_u100``'s route. ``make clock-window`` on
+it (``TOP_FINAL_SOURCE=5_2_route``) fails:
+
+.. table:: Table 5 Crossing slack on the route without ECO
+
+   ======  ===================  =====  ===========  ===========  ======================================
+   Corner  Direction            Check  Slack (ps)   Allows (ps)  Endpoint
+   ======  ===================  =====  ===========  ===========  ======================================
+   SS      ctrl_clk to clk      setup  -76.1        lag -56.1    ``u_core_regs/offset[0]``
+   SS      clk to ctrl_clk      hold   +30.4        lag 50.4     ``u_axi_regs/core_view_n``
+   SS      ctrl_clk to clk      hold   +79.4        lead 99.4    ``u_search/dwell[223]``
+   SS      clk to ctrl_clk      setup  -4.8         lead 15.2    ``u_axi_regs/s_axi_rdata[4]``
+   FF      ctrl_clk to clk      setup  +248.5       lag 268.5    ``u_search/dwell[151]``
+   FF      clk to ctrl_clk      hold   -9.1         lag 10.9     ``u_axi_regs/core_view_n``
+   FF      ctrl_clk to clk      hold   +18.8        lead 38.8    ``u_core_regs/request_seen``
+   FF      clk to ctrl_clk      setup  +363.9       lead 383.9   ``u_axi_regs/s_axi_rdata[5]``
+   ======  ===================  =====  ===========  ===========  ======================================
+
+So the routed top allows ``ctrl_clk`` at most 15.2 ps before ``clk`` and
+needs it 56.1 ps ahead: both sides of the 20 ps window are missed before
+any repair.
+
+The project's own scripts on the same final database and netlist:
+``scripts/flat_timing.sh`` fails with -76.1 ps of setup at SS (468
+endpoints, -12.27 ns in all), -9.1 ps of hold at FF (8 endpoints) and
+1,849 pins inside the tiles over their slew limit at SS (worst 1,311.4
+ps, ``u_tile_15/hold2749/A``) and 1,616 at FF (build ``ffe_top_m``: -51.6
+ps, +1.0 ps, 2,878 and 1,959); ``scripts/scan_shift.sh`` passes at both
+levels (18 top chains through the tiles' chains, 3,497 of the top's own scan flip-flops);
+``scripts/layout_checks.sh`` passes (top SLVT share 21.93%, 8,332 of
+38,001 cells). ``scripts/clock_tree.sh`` fails at SS: the
+skew is 124.9 ps against 100 ps, from tile 11's window registers to tile
+7's product registers, whose clock reaches the tile's pin 345.6 ps after
+the port (the latest of the sixteen; the others 253.5 to 297.6 ps), with
+the latest sink at 526.2 ps against 595; at TT the skew is 83.0 ps and at
+FF 78.1 ps (build ``ffe_top_m`` after its ECO stage, whose clock edits
+rebalance the routed tree: 89.3 ps at SS).
+
+ECO stage
+---------
+
+From commit 274ebff the ECO stage routes every signal net again on its
+global-route guides after its repair, with the clock nets' wires kept
+(``ECO_ROUTE=changed`` gives the route of the changed nets and their
+neighbours that build ``ffe_top_u100`` ended with 2,319 markers). It has
+not run in either form on this build. By this route's pass times, its
+full route would take about four hours on this machine.
