@@ -78,14 +78,22 @@ and the depth steps (see RTL freeze). The top on it, build `ffe_top`
 (tile run 4's views, the 20 ps window between the clock pins in the
 constraints, flow of commit 9fa780f), is placed at -10.0 ps, its clock
 tree built at -37.0 ps at SS and +8.9 ps of hold at FF after repair, and
-globally routed without overflow at -42.1 ps and +1.5 ps
-(runs/top_mended_search.rst). Its detailed route was stopped in its
-fourth pass, after 23,088, 5,042 and 3,581 markers in its first three
-(build `ffe_top_u100`: 22,812 and 4,937 in its first two), to leave the
-machine to the test runs before the session's end, so no routed top
-exists on this RTL and no sign-off check has run on it. On the global route's estimate the
-crossings between the clock domains allow `ctrl_clk` up to 23.5 ps before
-`clk` but need it to lead by 1.3 ps, so the 20 ps window is not met.
+globally routed without overflow at -42.1 ps and +1.5 ps. Its detailed
+route ran 4.2 hours on 12 threads and ended at its bound of 24 passes
+with one marker, an M6 short between tile 8's clock net and the tile's
+own obstruction at its west edge, and none in the north band. Its ECO
+stage has not run. Sign-off in parts on a final database built from the
+route without the ECO stage reads -76.1 ps of setup at SS on 466
+endpoints (the register file's `search_dwell` through the search
+controller to the offsets, `ctrl_clk` to `clk`), -9.1 ps of hold at FF
+on 8 endpoints and -0.3 ps at TT on 1, and 285 pins over the slew limit
+at SS; the clock checks and LVS pass, DRC has not run, and the routing check did not finish
+(runs/top_mended_search.rst). `scripts/flat_timing.sh` fails on the
+same setup and hold, `scripts/clock_tree.sh` on a skew of 124.9 ps at SS
+(tile 7's clock 345.6 ps after the port), and the scan shift and layout
+checks pass. On it `make clock-window` reads that
+`ctrl_clk` may lead `clk` by at most 15.2 ps and must lead it by 56.1 ps,
+so neither side of the 20 ps window is met before repair.
 The tile passes signoff's release bars (`make release-tile`,
 runs/tile_release_bars.rst).
 
@@ -105,20 +113,20 @@ the run and the commit that made it.
 | Tile size | 27,000 cells planned | 22,440 synthesized | tile sign-off, run 3, commit 1e5501c |
 | Tile outline 2:1, 58% start | | 102.6 x 51.3 um, 57.5% | runs/tile_placed_timing.rst, commit e91a45a |
 | SLVT share | at most 32% | tile 12.19% | `scripts/layout_checks.sh tile` on the final database, tile runs 3 and 4, commits 1e5501c and 4890c3c |
-| Top setup slack at SS, routed | met | -51.6 ps, 72 of 17,219 endpoints (`u_search/slot[36]` through the search controller's logic to `u_core_regs/offset[25]`, capture clock 70 ps ahead of launch); passes at TT and FF; build j read -114.1 ps | top sign-off `--only slack,clocks,electrical,...` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
-| Top hold slack | met | passes at every corner (build j: +4.6 ps at FF) | same run |
-| Top slew (electrical) | 320 ps | 443 pins over at SS (worst 0.812 ns), 147 at TT, 139 at FF, on wires over the tile array (267 behind an unsized INVx1 or INVx2); 1 pin over its capacitance limit (94.8 fF against 92.16) | same run |
-| Top clock-pin slew | 60 ps at TT | 65.23 ps on 4 of 3,441 pins (`u_foot_1/launch_data[0]`); port skew passes | same run |
-| Top router markers | 0 | 1 after 24 passes (the stage's bound; M4 spacing at tile 8's edge); 52 after the ECO stage's 12 (its bound), 45 in one spot of the core-side register file; build `ffe_top_u100`'s detailed route: 4 after 24 passes (its bound), all at tiles' west edges, none in the north band | build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440); build `ffe_top_u100` before its ECO stage (runs/top_zone_route.rst; flow 58abfdf) |
-| Top DRC | none | 10 markers in two rules (M4.AUX.3 4, M4.S.2 6), all at the ECO route's markers (the north band's spot and tile 8's corner); build j: 12 at tile 0's corner | sign-off `--only drc` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440), 505 of 2,523 windows, 82 minutes on six jobs |
-| Top LVS | clean | 8 shorts, each at one of the ECO route's short markers; opens, ports and the GDS's wires pass | sign-off `--only lvs` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
+| Top setup slack at SS, routed | met | -76.1 ps, 466 of 17,347 endpoints, -12.22 ns in all (`u_axi_regs/search_dwell[13]` through the search controller to `u_core_regs/offset[0]`, `ctrl_clk` to `clk`); before any ECO repair. Build `ffe_top_m` after its ECO stage (RTL 132bddc): -51.6 ps on 72 endpoints | top sign-off `--only slack,clocks,electrical,...` on build `ffe_top`, final database from its detailed route without ECO (runs/top_mended_search.rst; RTL d939baa, flow 9fa780f); build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
+| Top hold slack | met | -9.1 ps at FF on 8 endpoints (`u_axi_regs/core_rst_n` to `core_view_n`), -0.3 ps at TT on 1 (`u_fifo_1/read_data[6]` to FIFO 2); build `ffe_top_m` after its ECO stage passed at every corner | same runs |
+| Top slew (electrical) | 320 ps | 285 pins over at SS (worst 0.750 ns, `u_foot_0/wire3590/A`; 102 in the core-side register file, 69 in the feet, 27 in the slicer), 168 at TT, 159 at FF; capacitance passes; no slew repair after the route. Build `ffe_top_m` after its ECO stage: 443 at SS, one pin over its capacitance limit | same runs |
+| Top clock-pin slew | 60 ps at TT | passes, and port skew passes (build `ffe_top_m`: 65.23 ps on 4 pins) | same runs |
+| Top router markers | 0 | 1 after 24 passes on build `ffe_top` (the bound; M6 short between tile 8's clock net and its obstruction at its west edge; 4.2 hours on 12 threads); build `ffe_top_m`: 1 after 24 passes (the stage's bound; M4 spacing at tile 8's edge); 52 after the ECO stage's 12 (its bound), 45 in one spot of the core-side register file; build `ffe_top_u100`'s detailed route: 4 after 24 passes (its bound), all at tiles' west edges, none in the north band | build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440); build `ffe_top_u100` before its ECO stage (runs/top_zone_route.rst; flow 58abfdf); build `ffe_top` (runs/top_mended_search.rst; flow 9fa780f) |
+| Top DRC | none | not run on build `ffe_top`. Build `ffe_top_m`: 10 markers in two rules (M4.AUX.3 4, M4.S.2 6), all at the ECO route's markers (the north band's spot and tile 8's corner); build j: 12 at tile 0's corner | sign-off `--only drc` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440), 505 of 2,523 windows, 82 minutes on six jobs |
+| Top LVS | clean | passes on build `ffe_top` (final database from the route without ECO, 1,103 s); build `ffe_top_m` after its ECO stage: 8 shorts at its ECO route's markers | sign-off `--only lvs` (runs/top_mended_search.rst; runs/top_drive_route.rst) |
 | Top global route | no overflow | no overflow: -15.3 ps at SS and +0.4 ps at FF after repair on build `ffe_top_l`; -9.5 ps and +6.3 ps with the band-to-band nets on M5 to M7 (trial build `ffe_top_lb`); -31.7 ps and -1.2 ps without repair on the RTL of commit 132bddc (build `ffe_top_m`); -29.0 ps and -2.2 ps with the drivers of the nets over the array sized (trial build `ffe_top_o`, commit 51bb440); -28.6 ps and -13.0 ps on the padded placement with the clock zones by side (build `ffe_top_u100`, commit 58abfdf); -42.1 ps and +1.5 ps on the RTL of commit d939baa (build `ffe_top`, flow 9fa780f) | runs/top_lane_route.rst (commits f28a3fc, 1eed805 and 45ba25e); runs/top_zone_route.rst; runs/top_mended_search.rst |
 | Top static IR drop | 2% per rail | 1.30% (9.1 mV), both rails pass, on the revised grid (the rerouted top: VDD 30.6% in four rows under the array) | top sign-off `--only power,ir` on the revised top after a two-pass diagnostic route (runs/top_west_fifos.rst; commit 1daad4e) |
 | Top power (workload) | | 382.5 mW: tiles 286.4, SRAM macros 55.7 (6.19 each), the top's own cells 40.4 | same run, `scripts/power_by_unit.py` (runs/top_workload_power.rst) |
-| Scan shift, every chain | exact | PASS at both levels (18 top chains, 4 tile chains) | `scripts/scan_shift.sh` on the final netlists (top: build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440); tile: run 3, commit 1e5501c) |
-| Insertion 595 ps, skew 100 ps | | CLOCK TREE PASS: latest 498.5 ps; skew 89.3 ps at SS, 67.1 at TT, 79.0 at FF; top share to tile pins up to 317.3 ps against 350 (tile 8) | `scripts/clock_tree.sh` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
-| Flat setup, hold and slew at the tiles' pins | met | -51.6 ps at SS (76 endpoints); hold +1.0 ps at FF, passes; 2,878 pins inside the tiles over their slew limit at SS (worst 1,185.0 ps), 1,959 at FF | `scripts/flat_timing.sh` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
-| Top SLVT share | at most 32% | 20.50% of the top's own cells | `scripts/layout_checks.sh top` on build `ffe_top_m` after its ECO stage (runs/top_drive_route.rst; RTL 132bddc, flow 51bb440) |
+| Scan shift, every chain | exact | PASS at both levels (18 top chains, 3,497 scan flip-flops; 4 tile chains, 2,230) | `scripts/scan_shift.sh` on the final netlists (top: build `ffe_top`'s route without ECO (runs/top_mended_search.rst; RTL d939baa, flow 9fa780f); tile: run 4, commit 4890c3c) |
+| Insertion 595 ps, skew 100 ps | | CLOCK TREE FAIL at SS on build `ffe_top`'s route without ECO: skew 124.9 ps (tile 11's window registers to tile 7's product registers; tile 7's pin 345.6 ps after the port), 83.0 at TT, 78.1 at FF; latest 526.2 ps. Build `ffe_top_m` after its ECO stage, whose clock edits rebalance the routed tree: PASS, skew 89.3 ps at SS, latest 498.5 ps | `scripts/clock_tree.sh` (runs/top_mended_search.rst; RTL d939baa, flow 9fa780f); runs/top_drive_route.rst |
+| Flat setup, hold and slew at the tiles' pins | met | -76.1 ps at SS (468 endpoints); hold -9.1 ps at FF (8 endpoints); 1,849 pins inside the tiles over their slew limit at SS (worst 1,311.4 ps, `u_tile_15/hold2749/A`), 1,616 at FF; FLAT TIMING FAIL. Build `ffe_top_m` after its ECO stage: -51.6 ps, hold +1.0 ps, 2,878 slew pins | `scripts/flat_timing.sh` on build `ffe_top`'s route without ECO (runs/top_mended_search.rst; RTL d939baa, flow 9fa780f); runs/top_drive_route.rst |
+| Top SLVT share | at most 32% | 21.93% of the top's own cells (8,332 of 38,001); build `ffe_top_m` after its ECO stage: 20.50% | `scripts/layout_checks.sh top` on build `ffe_top`'s route without ECO (runs/top_mended_search.rst; RTL d939baa, flow 9fa780f) |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst, commit 89cfd3d |
 | Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels on the RTL of commit d939baa: top 29 of 30 and 19 of 20 in control, tile 29 of 30 and 20 of 20. Top survivors: mutant 11 (foot 0 out of reset, proven equivalent, design review section 5) and 100 (tile 9's five-cycle counter out of reset), which no port can see after a legal reset (not proven). The run on commit 019d6ea had also left 26 and 91, which bench case `search_residue` catches from commit b3f6f5f | `signoff run --only mutants` in `make ci` (CI run of the test command on a clean clone of commit 42aea61) |
 | Coverage (90% lines and branches) | | PASS (top, RTL of commit d939baa: 583 of 584 lines, 228 of 230 branches) | `signoff run --only coverage` in `make ci` (CI runs on clean clones of commits 019d6ea and 42aea61) |
@@ -130,13 +138,16 @@ scripts below confirm them.
 Open, in the order they come next:
 
 - The top on the RTL of commit d939baa (build `ffe_top`,
-  runs/top_mended_search.rst): its detailed route, ECO stage and
-  sign-off in parts (DRC, LVS, `scripts/flat_timing.sh`,
-  `scripts/clock_tree.sh`, `make clock-window`) are still to run. Its
-  global route reads -42.1 ps at SS, led by the search controller's slot
-  registers to the offsets with the capture clock 72.6 ps ahead, and the
-  register file's requests to the offsets miss the 20 ps lag of the clock
-  pins' window by 21.3 ps.
+  runs/top_mended_search.rst): its ECO stage, then a final database,
+  GDS and sign-off in parts again (with DRC, which has not run on this
+  build). From commit 274ebff the ECO stage routes every signal net again
+  on its guides after its repair, keeping the clock nets' wires; it has
+  not run in that form, and by this build's route its route alone would
+  take about four hours on this machine. On the route without repair the
+  worst setup class is the register file's requests to the offsets
+  (`ctrl_clk` to `clk`, -76.1 ps at SS), ahead of the search controller's
+  slot registers to the offsets, and the 20 ps window between the clock
+  pins is missed on both sides.
 - The ECO stage of build `ffe_top_u100` (runs/top_zone_route.rst): its
   route stopped at the start of its third pass on a scan input pin
   without an access point (DRT-1231; `tap_clear[8]`'s SE, then
@@ -147,10 +158,13 @@ Open, in the order they come next:
   2,319 markers, 1,535 in the north band at x 310 to 380 um, where the
   detailed route before it had none; whether the stage's 721 hold
   buffers and 245 slew buffers or the retries' wide unrouting filled the
-  band was not traced. The build folder was lost with the machine, so
-  the trace needs the new build's route.
-- Router markers: the detailed route of build `ffe_top_u100` ends at its
-  bound with 4 markers, each between a top-level wire and a tile's own
+  band was not traced. The build folder was lost with the machine. The
+  stage now routes every signal net again by default (commit 274ebff),
+  and the partial route stays as `ECO_ROUTE=changed`, untraced.
+- Router markers: the detailed route of build `ffe_top` ends at its
+  bound with 1 marker, an M6 short between tile 8's clock net and the
+  tile's obstruction at its west edge (x 435.55 um). That of build
+  `ffe_top_u100` ended at its bound with 4 markers, each between a top-level wire and a tile's own
   obstruction at the tile's west edge (tiles 4, 7 and 8; M2, M4 and M6),
   where the tile's obstruction covers M1 to M6 up to its edge beside 235
   M4 pins at 0.19 to 0.24 um pitch. The north band's spot over the
@@ -169,14 +183,17 @@ Open, in the order they come next:
   (`u_core_regs/pairing_flag` to `u_search/dwell[129]`) on a route left
   with 2,319 markers, so the wire's effect on a clean route is not yet
   known (runs/top_zone_route.rst).
-- Clock-pin slew 65.23 ps at TT on four pins of build `ffe_top_m`.
+- Clock-pin slew: 65.23 ps at TT on four pins of build `ffe_top_m`;
+  sign-off's clock checks pass on build `ffe_top`'s route.
 - Sign-off of the top: on build `ffe_top_m`, DRC judges 10 markers and
   LVS 8 shorts, each at one of its ECO route's markers (the north band's
   spot and tile 8's lower left corner); opens, ports and the GDS's wires
-  pass.
+  pass. On build `ffe_top`'s route without ECO, LVS passes and DRC has
+  not run.
 - Slew at the tiles' input pins: the top's sign-off reads the tile's
   Liberty view, whose inputs carry no slew limit, and flat timing counts
-  2,878 pins inside the tiles over their limit on build `ffe_top_m`; the
+  2,878 pins inside the tiles over their limit on build `ffe_top_m`
+  (1,849 on build `ffe_top`'s route without ECO); the
   specification's input assumption (a BUFx4 at each tile input, section
   9.3) is not met at the top.
 - The global route stage has no repair: on the RTL of commit 132bddc the
