@@ -184,7 +184,7 @@ for {set round 0} {$round < 3} {incr round} {
     puts "nets estimated after splitting, round $round: [estimate_changed_nets $before]"
     if {!$split} break
 }
-balance_routed clk 10.0 $ceiling 17.4 7.8 20.0
+balance_routed clk 10.0 [balance_ceiling] 17.4 7.8 20.0
 puts "nets estimated after the clock edits: [estimate_changed_nets $before]"
 lead_control_clock $control_lead 15.8
 puts "nets estimated after the control clock's lead: [estimate_changed_nets $before]"
