@@ -176,11 +176,12 @@ in its timing model, so the constraints carry the window on them
 inter-clock uncertainty added to the clocks' own), and sign-off times
 every crossing at both ends of it. ``scripts/clock_window.tcl`` (``make
 clock-window``) reads the window that the routed crossings allow at SS
-and FF. The window is not yet met: on the global route of the top on the
-RTL of commit d939baa the crossings allow ``ctrl_clk`` up to 23.5 ps
-before ``clk`` but need it to lead by at least 1.3 ps, because the
-register file's requests to the offsets miss setup at SS (run record "top
-on the mended search controller"). No routed top has been measured.
+and FF. The window is not yet met: on the detailed route of the top on
+the RTL of commit d939baa, with no ECO stage (build ``ffe_top``), the
+crossings allow ``ctrl_clk`` up to 15.2 ps before ``clk`` but need it to
+lead by at least 56.1 ps, because the register file's requests to the
+offsets miss setup at SS by 76.1 ps (run record "top on the mended search
+controller and depth steps").
 
 Insertion from either pin to any register is limited to 595 ps on the late
 arrival, with a skew of at most 100 ps over the core (specification, section
