@@ -142,12 +142,17 @@ Open, in the order they come next:
   GDS and sign-off in parts again (with DRC, which has not run on this
   build). From commit 274ebff the ECO stage routes every signal net again
   on its guides after its repair, keeping the clock nets' wires; it has
-  not run in that form, and by this build's route its route alone would
-  take about four hours on this machine. On the route without repair the
-  worst setup class is the register file's requests to the offsets
-  (`ctrl_clk` to `clk`, -76.1 ps at SS), ahead of the search controller's
-  slot registers to the offsets, and the 20 ps window between the clock
-  pins is missed on both sides.
+  not run to its end in that form, and by this build's route its route
+  alone would take about four hours on this machine. On the route without
+  repair the worst setup class is the register file's requests to the
+  offsets (`ctrl_clk` to `clk`, -76.1 ps at SS), ahead of the search
+  controller's slot registers to the offsets, and the 20 ps window between
+  the clock pins is missed on both sides. The stage's repair at commit
+  9b13a6b, stopped before its route, left -10.2 ps of setup at SS on 8
+  endpoints at `u_core_regs/offset[0]` and hold +16.8 ps at SS and
+  +10.0 ps at FF, on the extraction with changed nets estimated
+  (runs/top_mended_search.rst), so that class is not expected to close by
+  repair alone.
 - The ECO stage of build `ffe_top_u100` (runs/top_zone_route.rst): its
   route stopped at the start of its third pass on a scan input pin
   without an access point (DRT-1231; `tap_clear[8]`'s SE, then
