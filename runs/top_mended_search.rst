@@ -238,10 +238,10 @@ route's extraction up to its route, and was stopped there, since the
 route could not end within the session; ``5_3_eco.odb`` was not written.
 From its log:
 
-- Clock edits: the tap groups of ``clk`` spread from 371.9 to 471.0 ps
-  at SS around a median of 399.5 ps (tile 7's the latest) and from 244.2
-  to 309.3 ps at FF; 27 delay buffers added and 30 removed, no leaf
-  split. After them: setup -76.1 ps and hold -10.3 ps at SS, setup
+- Clock edits: before them the tap groups of ``clk`` spread from 371.9
+  to 471.0 ps at SS around a median of 399.5 ps (tile 7's the latest)
+  and from 244.2 to 309.3 ps at FF; 27 delay buffers added and 30
+  removed, no leaf split. After them: setup -76.1 ps and hold -10.3 ps at SS, setup
   +161.7 ps and hold -21.8 ps at FF.
 - Slew repair: 176 violations, 32 cells resized and 220 buffers on 162
   nets; none left on the estimates.
@@ -255,17 +255,17 @@ From its log:
   setup -10.2 ps and hold +16.8 ps at SS, setup +174.6 ps and hold
   +10.0 ps at FF. 2,412 changed nets and 2,212 of their neighbours were
   routed again globally, 1,079 clock nets kept their wires, and 40,494
-  signal nets lost their wires for the full route; every net of two or
-  more pins had guides.
+  signal nets lost their wires for the full route; every one of them
+  with two or more pins had guides.
 
 The register file's requests to the offsets (``ctrl_clk`` to ``clk``)
 stay short of setup after the repair, before the route's own spread (the
 calibration in ``flow/ffe_top/eco.tcl``: 90th percentile 27.9 ps slower
 routed than estimated). On the route without ECO (sign-off's setup
-report at SS, Table 4's run) that path leaves ``u_axi_regs/search_dwell[13]``
-at 366 ps on the ``ctrl_clk`` tree, passes 18 cells of the search
-controller (671 ps) and 5 of
-the register file, and reaches ``u_core_regs/offset[0]`` at 1,275 ps;
+report at SS, Table 4's run) that path leaves
+``u_axi_regs/search_dwell[13]`` at 366 ps on the ``ctrl_clk`` tree,
+passes 18 cells of the search controller (671 ps) and 5 of the register
+file, and reaches ``u_core_regs/offset[0]`` at 1,275 ps;
 the capturing ``clk`` edge reaches that register at 1,264 ps (the 889 ps
 edge plus 375 ps of insertion), less 45 ps of inter-clock uncertainty
 and 21 ps of setup time. Its data path takes 908 ps, more than the
