@@ -275,7 +275,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-pins top-macros top-pdn top-scan top-place \
-	top-timing top-cts top-grt top-route top-eco top-eco2 top-final top-gds top-check top-early top-early-synth top-image top-clean top-ci
+	top-timing top-cts top-grt top-route top-eco top-eco2 top-last top-final top-gds top-check top-early top-early-synth top-image top-clean top-ci
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
@@ -290,6 +290,7 @@ top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
 top-eco:       $(TOP_BUILD)/5_3_eco.odb
 top-eco2:      $(TOP_BUILD)/5_4_eco.odb
+top-last:      $(TOP_BUILD)/5_4_last.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_BUILD)/6_final.gds
 
@@ -365,6 +366,14 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco.tcl $(TOP_FL
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_eco $(TIME) $(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco2.log; \
 		exit $${PIPESTATUS[0]}
+
+# make top-last repairs the ECO stage's routed result on its extraction
+# without moving its wires (flavour swaps, then delay buffers ahead of the
+# clock pins of registers left with a setup miss, whose few nets alone are
+# routed): 5_3_eco into 5_4_last. TOP_FINAL_SOURCE=5_4_last then builds the
+# final database from it.
+$(TOP_BUILD)/5_4_last.odb: $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco_last.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_SETUP)
+	$(call top_stage,eco_last)
 
 # TOP_FINAL_SOURCE=5_2_route builds the final database from the route
 # before the ECO, for a sign-off run of the route alone.
