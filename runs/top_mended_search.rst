@@ -270,3 +270,62 @@ the capturing ``clk`` edge reaches that register at 1,264 ps (the 889 ps
 edge plus 375 ps of insertion), less 45 ps of inter-clock uncertainty
 and 21 ps of setup time. Its data path takes 908 ps, more than the
 889 ps cycle.
+
+At commit ea37523 (the stage's script unchanged since commit 9b13a6b)
+``make top-eco NUM_CORES=12`` ran again, to the same repair (the same
+figures as above), and went on into its full route. It was stopped in
+its eighth pass, after 3.2 hours of route, since the passes left could
+not end within the session; ``5_3_eco.odb`` was not written.
+
+.. table:: Table 6 Passes of the ECO stage's full route, stopped
+
+   ====  ============  ===============  ==========================
+   Pass  Kind          Markers after    Time (minutes, 12 threads)
+   ====  ============  ===============  ==========================
+   0     full die      23,886           49.6
+   1     full die      2,718            53.7
+   2     full die      1,390            10.6
+   3     full die      191              5.0
+   4     full die      88               2.1
+   5     guide tiles   67               31.5
+   6     guide tiles   67               31.1
+   ====  ============  ===============  ==========================
+
+The markers came down faster than on the detailed route (Table 3: 5,042
+after pass 1, 94 after pass 5), but the
+guide-tile passes took 31 minutes each against 8.9 to 23.8 there, with
+cpu time equal to elapsed time: one worker on one region for most of
+the pass (from 10% to 20% of pass 5 took 23 minutes). The 67 markers were
+28 end-of-line keep-outs (15 on M2), 9 end-of-line, 14 spacing and 16
+shorts, on M2 to M6; where they stood was not written, since the router writes its marker
+report only at its end. On the detailed route the passes after the
+first guide-tile passes took 0 to 11.7 minutes; had the ECO route's
+followed that course, it would have needed about two more hours, and at
+the pace of its passes 5 and 6 the 17 passes left to the stage's bound
+of 24 would take 8.8 hours. Either way it could not end, and leave time
+for the final database and sign-off, within the session.
+
+At commit 01be92d (the stage's script the same) ``ECO_ROUTE=changed make
+top-eco NUM_CORES=12`` ran as a trial of the route of the changed nets
+alone: the same repair, then 2,412 changed nets and 2,212 of their
+neighbours routed on the detailed route's wires for the rest. Its first
+pass still covers the die and took as long as the full route's, and it
+left fewer markers. It could not reach its bound of 12 passes, and leave
+time for the final database, before the session's end, so it was
+stopped in its fifth pass and wrote no result.
+
+.. table:: Table 7 Passes of the ECO stage's route of the changed nets, stopped
+
+   ====  ===============  ==========================
+   Pass  Markers after    Time (minutes, 12 threads)
+   ====  ===============  ==========================
+   0     14,978           49.6
+   1     1,021            51.9
+   2     669              4.4
+   3     80               3.3
+   ====  ===============  ==========================
+
+No pin without an access point (DRT-1231) stopped it in those passes.
+Its bound is 12 passes; build ``ffe_top_u100``'s route of this kind ended
+there with 2,319 markers (runs/top_zone_route.rst).
+

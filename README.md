@@ -82,7 +82,10 @@ globally routed without overflow at -42.1 ps and +1.5 ps. Its detailed
 route ran 4.2 hours on 12 threads and ended at its bound of 24 passes
 with one marker, an M6 short between tile 8's clock net and the tile's
 own obstruction at its west edge, and none in the north band. Its ECO
-stage has not run. Sign-off in parts on a final database built from the
+stage has not run to its end: its repair leaves -10.2 ps of setup at SS
+before its route, and its full route, stopped in its eighth pass after
+3.2 hours with 67 markers and guide-tile passes of 31 minutes each, did
+not write a result. Sign-off in parts on a final database built from the
 route without the ECO stage reads -76.1 ps of setup at SS on 466
 endpoints (the register file's `search_dwell` through the search
 controller to the offsets, `ctrl_clk` to `clk`), -9.1 ps of hold at FF
@@ -140,19 +143,29 @@ Open, in the order they come next:
 - The top on the RTL of commit d939baa (build `ffe_top`,
   runs/top_mended_search.rst): its ECO stage, then a final database,
   GDS and sign-off in parts again (with DRC, which has not run on this
-  build). From commit 274ebff the ECO stage routes every signal net again
-  on its guides after its repair, keeping the clock nets' wires; it has
-  not run to its end in that form, and by this build's route its route
-  alone would take about four hours on this machine. On the route without
-  repair the worst setup class is the register file's requests to the
-  offsets (`ctrl_clk` to `clk`, -76.1 ps at SS), ahead of the search
-  controller's slot registers to the offsets, and the 20 ps window between
-  the clock pins is missed on both sides. The stage's repair at commit
-  9b13a6b, stopped before its route, left -10.2 ps of setup at SS on 8
-  endpoints at `u_core_regs/offset[0]` and hold +16.8 ps at SS and
-  +10.0 ps at FF, on the extraction with changed nets estimated
-  (runs/top_mended_search.rst), so that class is not expected to close by
-  repair alone.
+  build). The stage's repair (commit 9b13a6b) leaves -10.2 ps of setup
+  at SS on 8 endpoints at `u_core_regs/offset[0]` and hold +16.8 ps at SS
+  and +10.0 ps at FF on the extraction with changed nets estimated, so
+  the register file's requests to the offsets (`ctrl_clk` to `clk`) are
+  not expected to close by that repair alone. Its full route (the
+  default from commit 274ebff: every signal net routed again on its
+  guides, the clock nets' wires kept) ran at commit ea37523 and was
+  stopped in its eighth pass after 3.2 hours, with 67 markers left
+  after passes 5 and 6 of 31 minutes each; its route of the changed nets
+  alone (`ECO_ROUTE=changed`) ran at commit 01be92d as a trial and was
+  stopped in its fifth pass, after 14,978, 1,021, 669 and 80 markers in
+  passes of 49.6, 51.9, 4.4 and 3.3 minutes (the full route: 23,886,
+  2,718, 1,390 and 191). Neither wrote a result, so the stage's route needs a
+  session of its own on this machine.
+- The stage after it, `make top-last` (commit 01be92d), repairs the ECO
+  stage's routed result without moving its wires: threshold-flavour
+  swaps, then delay buffers ahead of the clock pins of registers left
+  with a setup miss where the paths they launch and their hold leave
+  room (the offsets' registers launch paths with 278 to 511 ps to spare
+  at SS), routing only the nets that changes. It has run only as a trial
+  on the tile's final database, where it delayed one register and the
+  router ended at 0 markers; it has not run on the top, and the final
+  database still comes from the ECO stage by default.
 - The ECO stage of build `ffe_top_u100` (runs/top_zone_route.rst): its
   route stopped at the start of its third pass on a scan input pin
   without an access point (DRT-1231; `tap_clear[8]`'s SE, then
@@ -221,9 +234,11 @@ Open, in the order they come next:
   release bars (`make release-tile`, runs/tile_release_bars.rst), but the
   release run (`make signoff` from an empty build folder, `make
   release-top`) has not been made. From an empty folder it takes longer than one working
-  session on this machine (tile 43 minutes, the top's detailed route 95
-  minutes and its ECO stage 95 minutes on 14 threads, DRC about an hour
-  on six jobs).
+  session on this machine: on build `ffe_top` the top's detailed route
+  took 4.2 hours on 12 threads and the ECO stage's full route did not end
+  in 3.2 (runs/top_mended_search.rst). Earlier builds took 43 minutes
+  for the tile, 95 minutes each for the top's detailed route and ECO
+  stage on 14 threads, and about an hour for DRC on six jobs.
 - The search after a mute: a muted cluster's dwell counters now hold at
   zero, but they count again from the cycle the mute ends, while the
   cluster can adapt only once its windows and sign histories refill
