@@ -353,7 +353,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route_detail.tc
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/extract.tcl $(TOP_SETUP)
 	$(TOP_ENV) EXTRACT_STAGE=5_2_route $(OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/extract.log 2>&1
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_SETUP)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/footprint.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_SETUP)
 	$(call top_stage,eco)
 
 # make top-eco2 runs the ECO stage again on its own result, on that
@@ -362,7 +362,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco.tcl $(TOP_
 $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/extract.tcl $(TOP_SETUP)
 	$(TOP_ENV) EXTRACT_STAGE=5_3_eco $(OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/extract_eco.log 2>&1
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_SETUP)
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/footprint.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_SETUP)
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_eco $(TIME) $(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco2.log; \
 		exit $${PIPESTATUS[0]}
@@ -372,7 +372,7 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco.tcl $(TOP_FL
 # clock pins of registers left with a setup miss, whose few nets alone are
 # routed): 5_3_eco into 5_4_last. TOP_FINAL_SOURCE=5_4_last then builds the
 # final database from it.
-$(TOP_BUILD)/5_4_last.odb: $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco_last.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_SETUP)
+$(TOP_BUILD)/5_4_last.odb: $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco_last.tcl $(TOP_FLOW)/footprint.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_SETUP)
 	$(call top_stage,eco_last)
 
 # TOP_FINAL_SOURCE=5_2_route builds the final database from the route

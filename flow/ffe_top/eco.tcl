@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/ffe_top/load.tcl
+source flow/ffe_top/footprint.tcl
 
 # The stage repairs the detailed route (5_2_route) into 5_3_eco. ECO_SOURCE
 # and ECO_TARGET run it again on its own result (make top-eco2: 5_3_eco
@@ -68,20 +69,9 @@ proc estimate_changed_nets {before} {
 # drivers of tile 7's tap_data[11] channel net (wire8021, wire4489) to SL;
 # the net then counted as changed, was routed again on lower layers and
 # became the worst path (444 ps on the net). Snapshots here name each
-# master by its footprint: the name without the flavour, where every
-# flavour of it has the same size and pins, else the full name.
-proc footprint {master} {
-    set key "[$master getWidth] [$master getHeight]"
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend key [list [$mterm getName] [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return $key
-}
+# master by its footprint (flow/ffe_top/footprint.tcl): the name without
+# the flavour, where every flavour of it has the same size and pins, else
+# the full name.
 proc footprint_names {} {
     set shapes [dict create]
     set names [dict create]

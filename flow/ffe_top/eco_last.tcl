@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/ffe_top/load.tcl
+source flow/ffe_top/footprint.tcl
 
 # The stage takes the ECO stage's routed result (5_3_eco) and its
 # extraction into 5_4_last. Its first step changes no wire: only
@@ -27,20 +28,6 @@ set block [ord::get_db_block]
 # Threshold-flavour swaps
 # ----------------------------------------------------------------------------
 
-# A master's outline and pin shapes, which a flavour twin must share
-proc outline {master} {
-    set key "[$master getWidth] [$master getHeight]"
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend key [list [$mterm getName] [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return $key
-}
-
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
@@ -59,7 +46,7 @@ foreach inst [$block getInsts] {
     set old [dict get $masters $name]
     set new [$inst getMaster]
     if {$old eq $new} continue
-    if {[outline $old] ne [outline $new]} {
+    if {[footprint $old] ne [footprint $new]} {
         if {![$inst swapMaster $old]} { error "$name could not take [$old getName] back" }
         incr undone
         continue
