@@ -9,7 +9,7 @@ BENCH_RUNS  := $(filter-out harness,$(basename $(notdir $(wildcard tests/cases/*
 KIT_SEQ     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL_FILES   := $(sort $(wildcard rtl/*.v))
 
-.PHONY: model-test vectors bench bench-extra reset-check update-latency verify
+.PHONY: model-test vectors bench bench-extra bench-taps reset-check update-latency verify
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -57,6 +57,12 @@ bench-extra: build/bench/obj/Vffe_tb vectors
 		[ "$$verdict" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail
 
+# The bench at tap group sizes 2 and 3, each on a copy of the RTL with its
+# own include and vectors from the model for that size
+# (scripts/bench_taps.sh; the project's size is 1).
+bench-taps:
+	NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) scripts/bench_taps.sh 2 3
+
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
@@ -75,7 +81,7 @@ verify: model-test bench reset-check update-latency
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff-bench signoff-mutants signoff-coverage ci ci-checks bump-check
+.PHONY: signoff-bench signoff-mutants signoff-coverage signoff-faults ci ci-checks bump-check
 
 signoff-bench: vectors
 	$(SIGNOFF) run signoff/ffe_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_top_bench
@@ -84,6 +90,11 @@ signoff-bench: vectors
 signoff-mutants: vectors
 	$(SIGNOFF) run signoff/ffe_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_mutants
 	$(SIGNOFF) run signoff/ffe_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_mutants
+
+# The project's own checks, each seen to fail on its planted fault
+# ([[fault]] in signoff/ffe_top.toml)
+signoff-faults:
+	$(SIGNOFF) run signoff/ffe_top.toml --only faults -j $(SIGNOFF_CORES) --out build/signoff/ci_top_faults
 
 signoff-coverage: vectors
 	$(SIGNOFF) run signoff/ffe_top.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_top_coverage
@@ -97,7 +108,7 @@ signoff-coverage: vectors
 bump-check:
 	python3 scripts/bumps.py --check
 
-ci-checks: bump-check model-test signoff-bench bench-extra reset-check update-latency signoff-coverage signoff-mutants
+ci-checks: bump-check model-test signoff-bench bench-extra bench-taps signoff-faults reset-check update-latency signoff-coverage signoff-mutants
 
 ci: ci-checks tile-ci top-ci
 	@echo "CI PASS"

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("names", nargs="*", help="scenarios to run (default: all)")
     parser.add_argument("--out", default=str(ROOT / "build" / "vectors"))
     parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--taps", type=int, default=None,
+                        help="taps per tile (default: TAPS_PER_TILE of rtl/ffe_params.vh)")
     args = parser.parse_args()
 
     found = scenarios()
@@ -60,7 +62,9 @@ def main():
 
     directory = Path(args.out)
     directory.mkdir(parents=True, exist_ok=True)
-    taps = harness.taps_per_tile()
+    taps = args.taps if args.taps is not None else harness.taps_per_tile()
+    if taps not in (1, 2, 3):
+        sys.exit(f"taps per tile must be 1, 2 or 3, not {taps}")
     jobs = [(name, found[name], directory, taps) for name in names]
 
     start = time.time()

@@ -250,7 +250,9 @@ Open, in the order they come next:
   inside the mute (model trial; specification 6.6 states the kept slots).
 - Bench case `search_dwell` fails in vector generation at TAPS_PER_TILE = 2
   and 3 (an expectation of its first phase), before and after commit
-  d939baa; the project's tile size is 1, where it passes.
+  d939baa; the project's tile size is 1, where it passes. The bench at
+  sizes 2 and 3 (`make bench-taps`) therefore plays the other fifteen
+  cases and lists `search_dwell` as not run.
 - Mutant 100 of the top (tile 9's five-cycle counter left out of reset,
   its flag reset) survives the bench: the counter runs down within the
   eight cycles of a legal core reset, so no port can see it. This rests
@@ -317,6 +319,10 @@ top's placement and detailed route, and 37.9 minutes at commit 42aea61
 (CI PASS each). It runs the reference model's tests, generates the bench
 vectors from the model, and runs `signoff run --only lock,design,bench`,
 the four bench runs outside sign-off's list (`make bench-extra`),
+the bench at tap group sizes 2 and 3, each on a copy of the RTL with its
+own include and vectors from the model for that size (`make bench-taps`,
+`scripts/bench_taps.sh`), `--only faults` (each of the project's own
+checks fails on its planted fault in `tests/faults/`),
 `--only coverage` and `--only mutants` at both levels, the four-state reset
 check (`scripts/reset_check.sh`), the decision-to-update latency script
 (`scripts/update_latency.sh`), the tile's flow through placement with its
