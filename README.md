@@ -131,8 +131,9 @@ the run and the commit that made it.
 | Flat setup, hold and slew at the tiles' pins | met | -76.1 ps at SS (468 endpoints); hold -9.1 ps at FF (8 endpoints); 1,849 pins inside the tiles over their slew limit at SS (worst 1,311.4 ps, `u_tile_15/hold2749/A`), 1,616 at FF; FLAT TIMING FAIL. Build `ffe_top_m` after its ECO stage: -51.6 ps, hold +1.0 ps, 2,878 slew pins | `scripts/flat_timing.sh` on build `ffe_top`'s route without ECO (runs/top_mended_search.rst; RTL d939baa, flow 9fa780f); runs/top_drive_route.rst |
 | Top SLVT share | at most 32% | 21.93% of the top's own cells (8,332 of 38,001); build `ffe_top_m` after its ECO stage: 20.50% | `scripts/layout_checks.sh top` on build `ffe_top`'s route without ECO (runs/top_mended_search.rst; RTL d939baa, flow 9fa780f) |
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst, commit 89cfd3d |
-| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels on the RTL of commit d939baa: top 29 of 30 and 19 of 20 in control, tile 29 of 30 and 20 of 20. Top survivors: mutant 11 (foot 0 out of reset, proven equivalent, design review section 5) and 100 (tile 9's five-cycle counter out of reset), which no port can see after a legal reset (not proven). The run on commit 019d6ea had also left 26 and 91, which bench case `search_residue` catches from commit b3f6f5f | `signoff run --only mutants` in `make ci` (CI run of the test command on a clean clone of commit 42aea61) |
-| Coverage (90% lines and branches) | | PASS (top, RTL of commit d939baa: 583 of 584 lines, 228 of 230 branches) | `signoff run --only coverage` in `make ci` (CI runs on clean clones of commits 019d6ea and 42aea61) |
+| Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels on the RTL of commit d939baa: top 29 of 30 and 19 of 20 in control, tile 29 of 30 and 20 of 20. Top survivors: mutant 11 (foot 0 out of reset, proven equivalent, design review section 5) and 100 (tile 9's five-cycle counter out of reset), which no port can see after a legal reset (not proven). The run on commit 019d6ea had also left 26 and 91, which bench case `search_residue` catches from commit b3f6f5f | `signoff run --only mutants` in `make ci` (CI runs of the test command on clean clones of commits 42aea61 and ec1af83) |
+| Coverage (90% lines and branches) | | PASS (top, RTL of commit d939baa: 583 of 584 lines, 228 of 230 branches) | `signoff run --only coverage` in `make ci` (CI runs on clean clones of commits 019d6ea, 42aea61 and ec1af83) |
+| Bench at tap group sizes 2 and 3 | | PASS: 15 of 16 cases at each size; `search_dwell` not run (open items). The slot-width fault `tests/faults/search_slot_width.patch` (two slot bits at T = 3) fails it, and sign-off's `faults` check catches 3 of 3 planted faults | `make bench-taps` and `signoff run --only faults` in `make ci` (CI run on a clean clone of commit ec1af83) |
 
 Figures at the top rest on the tile's timing model and on the SRAM's
 typical-only view (derated 10%), so they are estimates until the flat
@@ -315,8 +316,8 @@ route for most of it, 17.9 minutes at commit 6bb758b, 20.6 minutes at commit c11
 lowest priority beside a six-job DRC run and a global route, 21.0
 minutes at commit d95835f, 19.4 minutes at commit 3a6b2bd, and 21.7
 minutes at commit 071d536, 71.3 minutes at commit 019d6ea beside the
-top's placement and detailed route, and 37.9 minutes at commit 42aea61
-(CI PASS each). It runs the reference model's tests, generates the bench
+top's placement and detailed route, 37.9 minutes at commit 42aea61, and
+21.7 minutes at commit ec1af83 (CI PASS each). It runs the reference model's tests, generates the bench
 vectors from the model, and runs `signoff run --only lock,design,bench`,
 the four bench runs outside sign-off's list (`make bench-extra`),
 the bench at tap group sizes 2 and 3, each on a copy of the RTL with its
