@@ -104,7 +104,8 @@ Records: ``first_synthesis.rst``, ``tile_slice_placement.rst``,
 ``top_retimed_route.rst``, ``top_corner_route.rst``,
 ``top_lane_route.rst``, ``top_drive_route.rst``,
 ``top_zone_route.rst``, ``top_mended_search.rst``,
-``tile_release_bars.rst``. Layout
+``tile_release_bars.rst``, and ``bench_taps.rst`` (the bench at tap group
+sizes 2 and 3, outside the table: no layout). Layout
 pictures: ``ffe_tile_placed.png``,
 ``ffe_tile_routed.png``, ``ffe_top_placed.png``, ``ffe_top_routed.png``
 (the rerouted top), ``ffe_top_west_routed.png`` (the revised top's

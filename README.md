@@ -133,7 +133,7 @@ the run and the commit that made it.
 | Top outline 3:1, channels at most 12 um | | 860.2 x 286.7 um, channels 10.8 um (columns) and 5.4 um (tiles) | runs/top_placed_timing.rst, commit 89cfd3d |
 | Mutants (26 of 30, 14 of 20 in control) | | PASS at both levels on the RTL of commit d939baa: top 29 of 30 and 19 of 20 in control, tile 29 of 30 and 20 of 20. Top survivors: mutant 11 (foot 0 out of reset, proven equivalent, design review section 5) and 100 (tile 9's five-cycle counter out of reset), which no port can see after a legal reset (not proven). The run on commit 019d6ea had also left 26 and 91, which bench case `search_residue` catches from commit b3f6f5f | `signoff run --only mutants` in `make ci` (CI runs of the test command on clean clones of commits 42aea61 and ec1af83) |
 | Coverage (90% lines and branches) | | PASS (top, RTL of commit d939baa: 583 of 584 lines, 228 of 230 branches) | `signoff run --only coverage` in `make ci` (CI runs on clean clones of commits 019d6ea, 42aea61 and ec1af83) |
-| Bench at tap group sizes 2 and 3 | | PASS: 15 of 16 cases at each size; `search_dwell` not run (open items). The slot-width fault `tests/faults/search_slot_width.patch` (two slot bits at T = 3) fails it, and sign-off's `faults` check catches 3 of 3 planted faults | `make bench-taps` and `signoff run --only faults` in `make ci` (CI run on a clean clone of commit ec1af83) |
+| Bench at tap group sizes 2 and 3 | | PASS: 15 of 16 cases at each size; `search_dwell` not run (open items). The slot-width fault `tests/faults/search_slot_width.patch` (two slot bits at T = 3) fails it, and sign-off's `faults` check catches 3 of 3 planted faults | `make bench-taps` and `signoff run --only faults` in `make ci` (CI run on a clean clone of commit ec1af83; runs/bench_taps.rst) |
 
 Figures at the top rest on the tile's timing model and on the SRAM's
 typical-only view (derated 10%), so they are estimates until the flat
